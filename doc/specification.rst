@@ -1,0 +1,641 @@
+.. ============================================================================
+.. specification.rst  Crediton-TCM functional specification
+.. ============================================================================
+
+==================================
+Crediton-TCM Specification
+==================================
+
+1 Design
+========
+
+Crediton-TCM is the trellis-coded DMT modem datapath of an LED-fiber access
+transceiver. It is one flat block, ``crediton_tcm``, built on IHP SG13G2 with
+eight single-port SRAM macros.
+
+The transmit path takes data bits from the framer, codes each pair of tones
+with a 16-state four-dimensional Wei trellis code, maps each tone to a QAM
+point of 1 to 12 bits, scales it by a per-tone fine gain and hands the pair to
+the IFFT. The receive path takes tone pairs from the FFT, equalizes each tone
+with a complex frequency-domain equalizer (FEQ), forms 2D subset distances and
+eight 4D subset metrics, runs a 16-state add-compare-select (ACS) array at one
+trellis step per clock, traces back through four survivor banks and re-slices
+delayed tones to recover the uncoded bits for the framer. An APB3 control port
+on its own clock reaches every register and memory.
+
+A symbol is 1,024 tones, which is 512 tone pairs and 512 trellis steps. Pair
+``p`` (0 to 511) holds tone ``2p`` (the first tone, label ``v``, load ``x``)
+and tone ``2p+1`` (the second tone, label ``w``, load ``y``). Both directions
+move one pair per ``core_clk`` cycle, so a symbol takes 512 of the 587 cycles
+available at 200k symbols/s.
+
+The path-metric width ``METRIC_WIDTH`` (W below) is a parameter of the top
+level. Every width from 8 to 12 decodes correctly. The value used is given in
+the run record of the first synthesis.
+
+2 Data formats
+==============
+
+2.1 Port words
+--------------
+
+Tones are signed two's complement. The first tone of a pair occupies the low
+half of each bus.
+
+.. table:: Port word layouts
+
+   ===================  ==========  =================================
+   Bus                  Bits        Field
+   ===================  ==========  =================================
+   ``fft_data``         13:0        tone ``2p``, I
+   ``fft_data``         27:14       tone ``2p``, Q
+   ``fft_data``         41:28       tone ``2p+1``, I
+   ``fft_data``         55:42       tone ``2p+1``, Q
+   ``ifft_data``        11:0        tone ``2p``, I
+   ``ifft_data``        23:12       tone ``2p``, Q
+   ``ifft_data``        35:24       tone ``2p+1``, I
+   ``ifft_data``        47:36       tone ``2p+1``, Q
+   ``frm_tx_data``      31:0        data bits, bit 0 first
+   ``frm_rx_data``      31:0        data bits, bit 0 first
+   ===================  ==========  =================================
+
+``fft_last`` and ``ifft_last`` are high with pair 511 of a symbol.
+``frm_tx_last`` and ``frm_rx_last`` are high with the final word of a symbol.
+The data bits of a symbol are a continuous stream, taken from bit 0 of each
+word upwards. The final word of a symbol is padded with zeros above the last
+data bit, so every symbol starts on a word.
+
+2.2 Memory words
+----------------
+
+The tone maps hold one pair per word. The transmit map uses every field. The
+receive map uses the loads and the spare bits, and its gain fields are free
+for software.
+
+.. table:: Tone-map word (``u_txmap``, ``u_rxmap``), word ``p``
+
+   =======  ==================================
+   Bits     Field
+   =======  ==================================
+   3:0      bit load of tone ``2p``
+   14:4     fine gain of tone ``2p``, unsigned
+   15       spare bit of tone ``2p``
+   19:16    bit load of tone ``2p+1``
+   30:20    fine gain of tone ``2p+1``, unsigned
+   31       spare bit of tone ``2p+1``
+   =======  ==================================
+
+The spare bit is reserved for tone erasure and is ignored by this revision.
+
+.. table:: FEQ word (``u_feq``), word ``p``, signed coefficients
+
+   =======  ==============================
+   Bits     Field
+   =======  ==============================
+   15:0     tone ``2p``, real part
+   31:16    tone ``2p``, imaginary part
+   47:32    tone ``2p+1``, real part
+   63:48    tone ``2p+1``, imaginary part
+   =======  ==============================
+
+The delay buffer holds the 6-bit bins (section 5.2) of two pairs per word.
+Word ``m`` holds pairs ``2m`` and ``2m+1`` of the symbol.
+
+.. table:: Delay-buffer word (``u_delay``), word ``m``
+
+   =======  ===================================
+   Bits     Field
+   =======  ===================================
+   5:0      pair ``2m``, tone ``2p``, I bin
+   11:6     pair ``2m``, tone ``2p``, Q bin
+   17:12    pair ``2m``, tone ``2p+1``, I bin
+   23:18    pair ``2m``, tone ``2p+1``, Q bin
+   47:24    pair ``2m+1``, same layout
+   =======  ===================================
+
+Each survivor bank holds one block of 32 trellis steps. Step ``i`` of the
+block (0 to 31) is step ``32b + i`` of the symbol for block ``b``, and block
+``b`` of every symbol is held in bank ``b mod 4``.
+
+.. table:: Survivor-bank words (``u_surv0`` to ``u_surv3``)
+
+   ==========  =======  ===============================================
+   Word        Bits     Field
+   ==========  =======  ===============================================
+   0 to 15     31:0     decisions of step ``2j`` (word ``j``)
+   0 to 15     63:32    decisions of step ``2j+1``
+   16 to 23    15:0     side data of step ``4m`` (word ``16+m``)
+   16 to 23    31:16    side data of step ``4m+1``
+   16 to 23    47:32    side data of step ``4m+2``
+   16 to 23    63:48    side data of step ``4m+3``
+   24 to 63    all      not used by the datapath
+   ==========  =======  ===============================================
+
+The decisions of one step hold two bits per state, the decision of state ``t``
+in bits ``2t+1:2t``. The side data of one step holds the effective load ``x``
+in bits 3:0, the effective load ``y`` in bits 7:4 and the eight subset choice
+bits in bits 15:8, the choice bit of 4D subset ``k`` in bit ``8+k``.
+
+3 Tone maps and bit counts
+==========================
+
+3.1 Effective loads
+-------------------
+
+A bit load of 1 to 12 is valid. Both directions replace an invalid load before
+use, so that a transmitter and a receiver with the same map agree:
+
+* a load of 0 is used as 1,
+* a load of 13, 14 or 15 is used as 12,
+* in pairs 510 and 511, which terminate the code, a pair whose effective loads
+  are both 1 is used with ``y = 2``.
+
+The replaced values are the effective loads. Each replacement sets the
+direction's sticky ``MAP_INVALID`` status bit (section 8.2).
+
+3.2 Data bits per pair
+----------------------
+
+A pair with effective loads ``x`` and ``y`` carries ``x + y`` coded bits. It
+carries ``n = x + y - 1`` data bits in pairs 0 to 509 and ``n = x + y - 3`` in
+pairs 510 and 511, whose two encoder inputs are used to terminate the code.
+A symbol therefore carries between 510 and 11,772 data bits.
+
+The data bits of a pair are taken from the stream in order and assigned to the
+label bits as follows. ``u0`` is the encoder's parity bit and is never data.
+
+1. ``u1`` is the next data bit, except in pairs 510 and 511 (section 4.2).
+2. ``u2`` is the next data bit, except in pairs 510 and 511, and except when
+   ``x = y = 1``, where ``u2 = u0``.
+3. ``u3`` is the next data bit when ``x >= 2`` and ``y >= 2``. When ``x = 1``,
+   ``u3 = u1``. When ``x >= 2`` and ``y = 1``, ``u3 = u0 ^ u1 ^ u2``.
+4. Bit conversion gives the two coset bits of each tone:
+   ``v0 = u3``, ``v1 = u1 ^ u3``, ``w0 = u2 ^ u3``,
+   ``w1 = u0 ^ u1 ^ u2 ^ u3``.
+5. The next ``x - 2`` data bits are ``v2`` to ``v(x-1)``, lowest first, and
+   the next ``y - 2`` data bits are ``w2`` to ``w(y-1)``.
+
+The rules of steps 2 and 3 make ``v1 = 0`` on a one-bit first tone and
+``w1 = 0`` on a one-bit second tone. A one-bit tone therefore carries only its
+bit 0, and the code still runs from every state.
+
+4 Transmit path
+===============
+
+4.1 Trellis encoder
+-------------------
+
+The encoder is the Wei 16-state systematic feedback encoder with parity-check
+polynomials ``h0 = 23``, ``h1 = 04`` and ``h2 = 16`` (octal). Its state
+``s = (s3 s2 s1 s0)`` is 0 at the start of every symbol. For each pair:
+
+.. code-block:: text
+
+   u0  = s0
+   s0' = s0 ^ s1 ^ u2
+   s1' = s2 ^ u1 ^ u2
+   s2' = s3 ^ u2
+   s3' = s0
+
+Every state is reachable from every other in two steps, and the predecessors
+of a state ``t`` are the four states
+
+.. code-block:: text
+
+   s0 = t3,  s1 = t0 ^ t3 ^ u2,  s2 = t1 ^ u1 ^ u2,  s3 = t2 ^ u2
+
+for the four values of ``(u1, u2)``.
+
+4.2 Termination
+---------------
+
+The last two pairs drive the encoder back to state 0. Their inputs depend only
+on the state at the start of the pair:
+
+.. table:: Terminating inputs
+
+   ======  =================  =============
+   Pair    ``u1``             ``u2``
+   ======  =================  =============
+   510     ``s1 ^ s2``        ``s0 ^ s1``
+   511     ``s2 ^ s3``        ``s3``
+   ======  =================  =============
+
+4.3 Constellation encoder
+-------------------------
+
+A tone with effective load ``b`` and label bits ``l(b-1)`` to ``l0`` (``v``
+for the first tone, ``w`` for the second) is mapped to integers ``X`` and
+``Y``:
+
+* bit ``i`` of ``X`` is ``l(2i+1)`` and bit ``i`` of ``Y`` is ``l(2i)``, each
+  read as a two's complement number of as many bits as it receives
+  (``X`` gets ``floor(b/2)`` bits, ``Y`` gets ``ceil(b/2)``; an empty ``X`` is
+  0);
+* the point is ``(2X + 1, 2Y + 1)`` on the odd-integer grid.
+
+So the two lowest label bits choose the 2D coset ``c = 2 l1 + l0``: ``l1`` is
+the lowest bit of ``X`` and ``l0`` the lowest bit of ``Y``. Even loads give
+square constellations and loads 1 and 3 give rectangles of 1 x 2 and 2 x 4
+points.
+
+For odd ``b = 2n + 1`` with ``n >= 2``, the ``2^n`` by ``2^(n+1)`` rectangle
+is folded into a cross. Let ``q = 2^(n-2)``, ``bx = floor(X / q)``,
+``by = floor(Y / q)`` and ``ox = X - q bx``, ``oy = Y - q by``. Blocks in the
+top and bottom block rows (``by = 3`` or ``by = -4``) move to the side
+columns:
+
+.. code-block:: text
+
+   bx' = 2  if bx is even,  -3 if bx is odd
+   by' = (-2 if bx < 0 else 0) + (1 if by = 3 else 0)
+   X   = q bx' + ox
+   Y   = q by' + oy
+
+All other points stay. The move keeps the lowest bit of ``X`` and ``Y``, so
+the coset of every point is kept, and the result is the cross of side
+``3 * 2^(n-1)`` points without its four corner blocks.
+
+.. table:: Constellation ranges (largest coordinate on each axis)
+
+   =====  =====  ======  ====  =====  =====  ======
+   Load   Shape  X, Y    .     Load   Shape  X, Y
+   =====  =====  ======  ====  =====  =====  ======
+   1      rect   1 only  .     7      cross  11
+   2      sq     1       .     8      sq     15
+   3      rect   1, 3    .     9      cross  23
+   4      sq     3       .     10     sq     31
+   5      cross  5       .     11     cross  47
+   6      sq     7       .     12     sq     63
+   =====  =====  ======  ====  =====  =====  ======
+
+For load 1 the only ``X`` coordinate is +1. For all other loads the range of
+each axis is symmetric.
+
+4.4 Fine gain
+-------------
+
+Each coordinate ``P`` (an odd integer up to 63 in magnitude) is scaled by the
+tone's 11-bit unsigned gain ``g`` and rounded to the 12-bit IFFT word:
+
+.. code-block:: text
+
+   out = saturate12( (P * g + 4) >>> 3 )
+
+where ``>>>`` is an arithmetic shift and ``saturate12`` limits to
+[-2048, 2047]. A gain of 256 gives ``32 P``.
+
+5 Receive path
+==============
+
+5.1 FEQ
+-------
+
+Each tone ``Y = (Yr, Yi)`` (14-bit) is multiplied by its coefficient
+``C = (Cr, Ci)`` (16-bit) and rounded to 12 bits:
+
+.. code-block:: text
+
+   Pr = Yr * Cr - Yi * Ci
+   Pi = Yr * Ci + Yi * Cr
+   Zr = saturate12( (Pr + 2^15) >>> 16 )
+   Zi = saturate12( (Pi + 2^15) >>> 16 )
+
+``Z`` is in units of 1/16 of the constellation grid, so the point
+``(2X + 1, 2Y + 1)`` is at ``Z = (16 (2X + 1), 16 (2Y + 1))``.
+
+5.2 Bins and the axis slicer
+----------------------------
+
+For each axis of each tone the BMU forms the bin between neighbouring odd grid
+values:
+
+.. code-block:: text
+
+   k = clip( (z + 16) >>> 5, -32, 31 )        (6-bit signed)
+
+The bins are written to the delay buffer. The nearest point of a coset on one
+axis follows from the bin alone, so the BMU and the re-slicer use one slicer.
+For a bin ``k``, a wanted lowest integer bit ``beta`` and the axis range
+``[lo, hi]`` of the tone's load (section 4.3):
+
+.. code-block:: text
+
+   p = 2k + 1   if bit 0 of k = beta,   else 2k - 1
+   if p > hi:  p = hi   if bit 0 of (hi - 1)/2 = beta,  else hi - 2
+   if p < lo:  p = lo   if bit 0 of (lo - 1)/2 = beta,  else lo + 2
+
+The only empty class is ``beta = 1`` on the ``X`` axis of a one-bit tone,
+where ``lo = hi = 1``.
+
+5.3 Branch metrics
+------------------
+
+For each tone and each 2D coset ``c = 2 c1 + c0`` the BMU slices the ``X``
+axis with ``beta = c1`` and the ``Y`` axis with ``beta = c0``, giving the point
+``(px, py)``, and forms
+
+.. code-block:: text
+
+   ex = min( |zr - 16 px|, 63 )
+   ey = min( |zi - 16 py|, 63 )
+   d  = min( (ex^2 + ey^2) >> (14 - W),  M )
+   M  = floor( (2^(W-1) - 1) / 3 )
+
+where ``d = M`` for an empty coset. ``M`` is 42, 85, 170, 341 and 682 for W
+from 8 to 12, and its scale puts it at about 10.7 squared grid units at every
+width.
+
+The 4D subset ``k = 4 u2 + 2 u1 + u0`` is the union of two products of 2D
+cosets, chosen by ``u3``. With ``a = 2 u1`` and
+``b = 2 (u0 ^ u1 ^ u2) + u2`` (the cosets for ``u3 = 0``):
+
+.. code-block:: text
+
+   s0     = dv[a] + dw[b]
+   s1     = dv[3 - a] + dw[3 - b]
+   choice = 1 if s1 < s0 else 0
+   m[k]   = min( min(s0, s1), M )
+
+``m[0]`` to ``m[7]`` are the branch metrics and ``choice`` is the subset
+choice bit of subset ``k`` (its decoded ``u3``).
+
+5.4 Add-compare-select
+----------------------
+
+The 16 path metrics are W-bit unsigned numbers that wrap modulo ``2^W``. A
+metric ``a`` is less than ``b`` when bit ``W-1`` of ``(a - b) mod 2^W`` is
+set. For each state ``t`` and each ``d = 2 u2 + u1`` the candidate is
+
+.. code-block:: text
+
+   c[d] = ( PM[pred(t, u1, u2)] + m[4 u2 + 2 u1 + t3] ) mod 2^W
+
+Candidates 0 and 1 are compared, then 2 and 3, and then the two winners. At
+each comparison the later candidate wins only if it is less, so ties go to the
+lower ``d``. The winner's ``d`` is the 2-bit decision of ``t`` and its
+candidate the new metric. Before the first step of every symbol the metrics
+are taken as 0 for state 0 and ``2M`` for all others. The spread of competing
+candidates then stays below ``2^(W-1)``, and the RTL asserts this.
+
+5.5 Traceback
+-------------
+
+Decisions are kept in blocks of 32 steps, block ``b`` of a symbol in bank
+``b mod 4`` (section 2.2). One traceback pass reads one word (two steps) per
+clock. From state ``t`` after step ``j`` with decision ``d``, the step's
+inputs are ``u1 = d[0]`` and ``u2 = d[1]``, its parity bit is ``u0 = t3``, its
+decoded subset is ``4 u2 + 2 u1 + u0``, and the state before it is
+``pred(t, u1, u2)``.
+
+.. table:: Traceback passes of one symbol
+
+   =====================  =========================  ==================  ============
+   Pass                   Starts                     Start state         Decodes
+   =====================  =========================  ==================  ============
+   ``P1`` to ``P14``      when block ``k`` is        best metric after   block ``k-1``
+                          complete                   its last step
+   ``P15``                when block 15 is complete  0                   block 14
+   final                  32 clocks after ``P15``    0                   block 15
+   =====================  =========================  ==================  ============
+
+Pass ``Pk`` first traces back through block ``k`` without output (the merge)
+and then through block ``k-1``, whose decoded subsets it writes into the
+reversal buffer, newest first. The best metric is found over the metrics after
+the block's last step by a tournament in index order (0 against 1, 2 against
+3, and so on, then the winners), the higher index winning only if it is less.
+
+The reversal buffer holds two blocks. Each block is handed to the re-slicer in
+step order as soon as its decode is complete. A pass only writes an entry that
+the re-slicer has already taken, and a pass that cannot start keeps its start
+state until it can.
+
+5.6 Re-slice and demap
+----------------------
+
+For each step in order the re-slicer takes the decoded subset
+``(u0, u1, u2)``, the choice bit of that subset from the side data as ``u3``,
+the effective loads from the side data and the four bins of the pair from the
+delay buffer. Bit conversion (section 3.2, step 4) gives the cosets of both
+tones, the axis slicer (section 5.2) gives each tone's point, and the inverse
+of section 4.3 gives its label bits.
+
+The inverse of the cross fold moves a point in a side column
+(``bx' = 2`` or ``-3``) back to the top row if ``by'`` is odd and to the
+bottom row if it is even, with ``bx = (-2 if by' < 0 else 0) + (0 if bx' = 2
+else 1)``. A point in a corner block, which no transmitter sends, is first
+moved two blocks towards the ``X`` axis (``by' = 2`` becomes 0 and
+``by' = -3`` becomes -1).
+
+The pair's data bits are then read out in the order of section 3.2 (the data
+bits among ``u1``, ``u2`` and ``u3``, then ``v2`` upwards, then ``w2``
+upwards) and packed into framer words.
+
+6 Flow control and timing
+=========================
+
+6.1 Throughput
+--------------
+
+With every neighbour offering and accepting data in every cycle, each
+direction moves one pair per cycle and a symbol starts every 512 cycles. The
+transmit path requests framer words only as the pairs need them, and the
+receive path drops ``fft_ready`` only as stated in section 6.3.
+
+6.2 Receive latency
+-------------------
+
+The receive latency of a pair is counted from the cycle in which the pair is
+accepted on the FFT port to the cycle of the framer-port transfer that carries
+its last data bit, with ``frm_rx_ready`` always high. It is at most 260
+cycles with symbols arriving at the 587- and 588-cycle cadence of 200k
+symbols/s and their 75 idle cycles anywhere in the symbol.
+
+6.3 Receive back-pressure
+-------------------------
+
+The front end (FEQ, BMU, ACS, survivor writes) never stalls once a pair is
+accepted. ``fft_ready`` is low
+
+* while the receive logic is in reset or ``RX_EN`` is 0 at a symbol boundary,
+* for one cycle when a control-port access to ``u_rxmap`` or ``u_feq`` has
+  waited 64 cycles (section 8.4),
+* when accepting the pair could overwrite a survivor word that a pass or the
+  re-slicer has not yet read, or could make a second traceback pass pending.
+
+When the framer holds ``frm_rx_ready`` low the back end stops, and
+``fft_ready`` falls before any of these overwrites could happen.
+
+6.4 Transmit flow
+-----------------
+
+A pair is issued only when its data bits are held and the output stage has
+room for it and for every pair already in the pipeline, so a stall on
+``ifft_ready`` never stops a pipeline stage or an SRAM read.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+``core_clk`` (8.51 ns) runs the datapath, the memories and the core side of
+the control port. ``apb_clk`` (20 ns) runs only the APB interface and the APB
+halves of the synchronizers. The two clocks are asynchronous.
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
+Each must be held low for at least 10 ``apb_clk`` cycles (200 ns) with both
+clocks running. The two may be asserted alone or together.
+
+``core_rst_n`` is sampled by a two-flop synchronizer. The SRAM enables are
+forced low from the second ``core_clk`` edge after the synchronizer output
+falls, and the rest of the core logic enters reset one edge later. On release
+the core logic leaves reset on the third edge after ``core_rst_n`` rises and
+the SRAM enables are freed with it. Every SRAM input is driven from a flop
+without reset, so no SRAM pin changes between clock edges. Memory contents
+survive a core reset. A transfer accepted in the cycles between the fall of
+``core_rst_n`` and the core logic entering reset is discarded.
+
+``apb_rst_n`` is asserted asynchronously in the APB logic and released through
+a two-flop synchronizer. The core keeps running during an APB reset.
+
+While ``test_mode`` is high both synchronizers are bypassed and the reset pins
+act directly.
+
+7.3 Modes
+---------
+
+In ``func``, ``scan_en`` and ``test_mode`` are low. In ``shift`` both clocks
+run at 40 ns from the tester, ``scan_en`` and ``test_mode`` are high and eight
+scan chains shift, four in each clock domain. Clock gates take ``scan_en`` on
+their test enable. ``scan_out`` is low in the RTL and driven once the chains
+are stitched.
+
+8 Control port
+==============
+
+8.1 Access
+----------
+
+The control port is an APB3 slave with a 16-bit byte address and 32-bit data.
+``ID`` completes with no wait state. Every other access is passed to the core
+clock as a four-phase request and acknowledge through two-flop synchronizers,
+with the address and write data held in registers without reset until the
+acknowledge returns to idle, and completes after several wait states. An
+address outside the map completes with ``apb_pslverr`` and no effect.
+
+8.2 Registers
+-------------
+
+.. table:: Register map
+
+   ========  ===========  ======  ======  ==================================
+   Address   Name         Access  Reset   Fields
+   ========  ===========  ======  ======  ==================================
+   0x0000    ``ID``       R       const   0x5443_4D01
+   0x0004    ``CONTROL``  RW      0       bit 0 ``TX_EN``, bit 1 ``RX_EN``
+   0x0008    ``STATUS``   R/W1C   0       see below
+   0x000C    ``SYMBOLS``  R       0       15:0 transmit, 31:16 receive
+   ========  ===========  ======  ======  ==================================
+
+``CONTROL``, ``STATUS`` and ``SYMBOLS`` are in the core domain and are reset
+by ``core_rst_n`` only. The enables are sampled at symbol boundaries, so a
+symbol in progress always completes. ``SYMBOLS`` counts, modulo ``2^16``, the
+symbols completed on the IFFT port and on the framer receive port.
+
+.. table:: STATUS fields
+
+   =====  =====================  ======  ==========================================
+   Bit    Name                   Access  Set when
+   =====  =====================  ======  ==========================================
+   0      ``TX_MAP_INVALID``     W1C     the transmit path replaced a load
+   1      ``RX_MAP_INVALID``     W1C     the receive path replaced a load
+   2      ``TX_LAST_ERROR``      W1C     ``frm_tx_last`` disagreed with the map
+   3      ``RX_LAST_ERROR``      W1C     ``fft_last`` was not high on pair 511 only
+   8      ``TX_BUSY``            R       a transmit symbol is in progress
+   9      ``RX_BUSY``            R       a receive symbol is in progress
+   =====  =====================  ======  ==========================================
+
+The transmit path frames symbols by the map's bit counts and the receive path
+by its own pair count, so a wrong ``last`` flag is only reported.
+
+8.3 Memory windows
+------------------
+
+Every memory is readable and writable. A 64-bit or 48-bit word is reached as
+two 32-bit locations, the lower half at the lower address, and a write to one
+half leaves the other unchanged. The upper 16 bits of a delay-buffer location
+read as zero and are not written.
+
+.. table:: Memory windows
+
+   ===============  ============  =========================
+   Addresses        Memory        Word
+   ===============  ============  =========================
+   0x1000-0x17FC    ``u_txmap``   ``(a - 0x1000) / 4``
+   0x2000-0x27FC    ``u_rxmap``   ``(a - 0x2000) / 4``
+   0x4000-0x4FFC    ``u_feq``     ``(a - 0x4000) / 8``
+   0x6000-0x67FC    ``u_delay``   ``(a - 0x6000) / 8``
+   0x8000-0x81FC    ``u_surv0``   ``(a - 0x8000) / 8``
+   0x8200-0x83FC    ``u_surv1``   ``(a - 0x8200) / 8``
+   0x8400-0x85FC    ``u_surv2``   ``(a - 0x8400) / 8``
+   0x8600-0x87FC    ``u_surv3``   ``(a - 0x8600) / 8``
+   ===============  ============  =========================
+
+8.4 Arbitration
+---------------
+
+The datapath has priority at every memory. A control-port access to a memory
+is performed in the first cycle in which the datapath does not use that
+memory. If it has waited 64 cycles, the datapath client is held for one cycle
+(``fft_ready`` for ``u_rxmap`` and ``u_feq``, the pair issue for ``u_txmap``
+and the re-slicer for ``u_delay``), so every access completes. The survivor
+banks have idle cycles in every block time. Each datapath read is captured by
+its own register in the cycle after the SRAM returns it, and control-port
+reads by a separate register, so a control-port read never replaces data that
+the datapath has asked for.
+
+A control-port write takes effect for every datapath read issued after the
+access completes on the APB port.
+
+8.5 Accesses around resets
+--------------------------
+
+The APB side keeps a copy of the core's reset state through a two-flop
+synchronizer, which lags the core by up to three ``apb_clk`` cycles. While the
+copy is set an access to a core register or memory is held for four
+``apb_clk`` cycles. If the copy is still set then, the access completes with
+``apb_pslverr`` and has no effect. Otherwise it is run normally, so an access
+in the first cycle after a core reset completes normally. An access already
+passed to the core when its reset begins completes with ``apb_pslverr``, and
+a write among them may have landed.
+
+When ``apb_rst_n`` falls during an access, the core completes a request that it
+has already granted and drops one that it has not. The request never reaches
+the core again, and a write among them may have landed.
+
+9 Memories and timing
+=====================
+
+Each memory is reached through a wrapper that registers every SRAM input,
+ties the BIST inputs inactive and ``A_DLY`` high. A request presented to the
+wrapper in cycle ``n`` reaches the macro's pins at the end of cycle ``n``, the
+macro acts on the edge that ends cycle ``n+1``, and read data is captured at
+the end of cycle ``n+2``.
+
+.. table:: Datapath accesses
+
+   ============  =========================================  ==================
+   Memory        Datapath accesses                          Idle for the port
+   ============  =========================================  ==================
+   ``u_txmap``   one read per transmit pair                 pair gaps
+   ``u_rxmap``   one read per receive pair, at the BMU      pair gaps
+   ``u_feq``     one read per receive pair, at the input    pair gaps
+   ``u_delay``   one write per two pairs on even cycles,    gaps and stalls
+                 one read per two steps on odd cycles
+   ``u_surv*``   24 writes, 16 merge reads, 16 decode       8 or more a block
+                 reads or 8 side-data reads per block time
+   ============  =========================================  ==================
