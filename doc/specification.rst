@@ -374,9 +374,15 @@ set. For each state ``t`` and each ``d = 2 u2 + u1`` the candidate is
 Candidates 0 and 1 are compared, then 2 and 3, and then the two winners. At
 each comparison the later candidate wins only if it is less, so ties go to the
 lower ``d``. The winner's ``d`` is the 2-bit decision of ``t`` and its
-candidate the new metric. Before the first step of every symbol the metrics
-are taken as 0 for state 0 and ``2M`` for all others. The spread of competing
-candidates then stays below ``2^(W-1)``, and the RTL asserts this.
+candidate the new metric.
+
+Before the first step of every symbol the metrics are taken as 0 for state 0
+and ``M`` for all others. After that step every metric lies in ``[0, 2M]``,
+and from the second step on every state is within ``2M`` of the best one,
+because every state is reachable from it in two steps. Competing candidates
+therefore differ by at most ``3M``, which is below ``2^(W-1)``, and the RTL
+asserts this. A larger start value for the other states would break the bound
+at the second step.
 
 5.5 Traceback
 -------------
