@@ -27,22 +27,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "crediton_tcm_tb",
-    "files": ["tb/crediton_tcm_tb.sv"],
+    "files": [
+      "tb/crediton_tcm_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "defines": ["FUNCTIONAL"],
+    "data": [
+      "tests/cases"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
     "timescale": "1ns/1ps",
-    "seconds": null,
-    "plusargs": ["+test=workload"]
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stop",
+      "+test=stall",
+      "+test=maxdist",
+      "+test=readback",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=loads",
+      "+test=invalid",
+      "+test=mapwrite",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/crediton_model.py",
@@ -53,7 +88,15 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -568,6 +568,13 @@ symbols completed on the IFFT port and on the framer receive port.
 The transmit path frames symbols by the map's bit counts and the receive path
 by its own pair count, so a wrong ``last`` flag is only reported.
 
+A transmit symbol is in progress from the tone-map read of its pair 0 to the
+IFFT transfer of its pair 511. The transmitter reads the map of pair 0 as soon
+as ``TX_EN`` is set and the previous symbol has been issued, ahead of the
+framer data, so ``TX_BUSY`` stays high while it waits for the first framer
+word. A receive symbol is in progress from the FFT transfer of its pair 0 to
+that of its pair 511.
+
 8.3 Memory windows
 ------------------
 

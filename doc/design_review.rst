@@ -1,0 +1,144 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ============================================================================
+
+==========================
+Crediton-TCM Design Review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below was shown with
+a failing case, fixed in the plan or the specification, and is covered by a
+named testbench run, assertion or run record. Testbench runs are named by
+their ``+test=`` argument (``tb/crediton_tcm_tb.sv``). A second reading of
+the plan against the requirements gave findings R9 to R13.
+
+2 Findings
+==========
+
+The table gives each finding with its severity, the fix and the cover.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the back end tied to the block being written, a pair late in a
+       symbol was re-sliced only when the next symbol arrived (317 cycles
+       against 260), and the last blocks never left if the FFT stopped.
+     - Blocks of 32 steps, traceback depth 32, passes started on block
+       completion, a final pass started by the decoder's own timer, and fixed
+       cycle parities for the delay buffer (Specification, sections 5.5 and
+       9).
+     - ``workload`` (``FIGURE rx_latency_cycles`` at the 587/588 cadence
+       against 260), ``stop`` (every bit of a symbol leaves with no further
+       FFT input).
+   * - R2
+     - high
+     - Decoding the last two blocks of a symbol in one pass left three blocks
+       live in a two-block reversal buffer.
+     - One block decoded per pass; the pass after block 15 decodes block 14
+       and the final pass decodes block 15 from state 0.
+     - ``stall`` and ``workload`` with the reversal-buffer assertion in
+       ``rx_survivor``.
+   * - R3
+     - high
+     - Full-width branch metrics let two competing modulo sums differ by more
+       than ``2^(W-1)``, so the worse path won.
+     - Branch metrics saturate at ``floor((2^(W-1) - 1) / 3)``; the
+       non-zero states start each symbol at that value (Specification,
+       section 5.4).
+     - ``maxdist`` with the spread assertion in ``rx_acs``; the model's
+       self-test compares the modulo ACS with an unbounded one at W = 8 to
+       12; decoding loss in the run record of the first synthesis.
+   * - R4
+     - high
+     - Two survivor banks side by side did not fit the core width and left
+       one narrow exit for the survivor channel.
+     - One column of two facing pairs at the south-east, each pair around
+       its own channel open at both ends.
+     - Floorplan check of the placed run and the survivor-channel congestion
+       map in its run record.
+   * - R5
+     - medium
+     - SRAM input hold was budgeted from the fast corner only; at the slow
+       corner about 470 pins missed by 0.4 to 0.7 ns.
+     - SRAM clock pins clocked ahead of their neighbouring flops, delay cells
+       at the pin edges, area reserved.
+     - Hold at both corners on the first routed run, per macro input pin.
+   * - R6
+     - medium
+     - A datapath read issued during a stall was not captured, and a
+       control-port read in the next cycle replaced its data.
+     - Every datapath read is captured by its own register; control-port
+       reads use a separate register (Specification, section 8.4).
+     - ``readback`` (random ``ifft_ready``, ``frm_rx_ready`` and FFT gaps
+       while the control port reads every memory).
+   * - R7
+     - medium
+     - A write granted just before a core reset could land while the APB side
+       answered with an error, and an access right after the release failed.
+     - The APB side acts on its synchronized copy of the core reset state,
+       with the rules of the Specification, section 8.5.
+     - ``reset_core``, ``reset_apb``, ``reset_both``.
+   * - R8
+     - medium
+     - The tone-erasure flags need six flops on gated BMU clock leaves that
+       the fanout limit of 8 leaves full.
+     - The base clock tree leaves a free sink on the gated BMU leaves near
+       the tone channel.
+     - Free-sink listing on the clock-tree database of the first full run.
+   * - R9
+     - high
+     - A core reset arriving just after an SRAM clock edge cleared the flops
+       driving the SRAM inputs inside their hold window, so a map or
+       coefficient write could land in a wrong word.
+     - SRAM inputs are driven from flops without reset; the reset sequencer
+       forces the enables low first and resets the rest of the core one edge
+       later (Specification, section 7.2).
+     - ``reset_core`` (memory contents checked after resets in mid-traffic)
+       and the netlist check that no SRAM input is driven by a flop with a
+       reset.
+   * - R10
+     - medium
+     - A reset of one domain cleared the address and data of a handshake that
+       the other domain was still acting on, so a write of zeros to word 0
+       could land, or a read could return zero without an error.
+     - Holding registers without reset, kept until the other side returns
+       to idle; the core drops a request that it has not granted when the
+       request falls.
+     - ``reset_apb``, ``reset_core``, ``reset_both`` (resets in each phase of
+       a control-port transfer).
+   * - R11
+     - high
+     - A framer stall after a block completed let the next pass overwrite a
+       block of the reversal buffer that the re-slicer had not taken.
+     - A pass writes only entries already taken, keeps its start state while
+       it waits, and ``fft_ready`` falls before a second pass could become
+       pending (Specification, sections 5.5 and 6.3).
+     - ``stall`` with the reversal-buffer and bank assertions.
+   * - R12
+     - medium
+     - With the FFT and framer at full rate the memories had no idle cycles,
+       so a control-port access never completed and the bus hung.
+     - After 64 cycles of waiting the datapath client is held for one cycle
+       (Specification, section 8.4).
+     - ``maxdist`` (control-port reads at full rate, each waiting out the
+       64 cycles) and ``workload``.
+   * - R13
+     - medium
+     - The APB side could not tell a core held in reset from one just
+       released, yet had to answer the two differently.
+     - An access is held for four ``apb_clk`` cycles while the copy is set,
+       and answered with an error only if it is still set.
+     - ``reset_core`` (accesses during the reset and in the first cycle after
+       its release).
