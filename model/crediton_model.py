@@ -21,7 +21,7 @@ MAX_LOAD      = 12
 LABEL_BITS    = 12
 MIN_WIDTH     = 8
 MAX_WIDTH     = 12
-DEFAULT_WIDTH = 10
+DEFAULT_WIDTH = 9
 
 # Arrays carry a leading symbol axis, so one call handles a batch of symbols
 # that each have their own tone map.  Pairs are the next axis.

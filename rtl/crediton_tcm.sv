@@ -3,7 +3,7 @@
 // ============================================================================
 
 module crediton_tcm #(
-  parameter int METRIC_WIDTH = 10
+  parameter int METRIC_WIDTH = 9
 ) (
   input  logic        core_clk,
   input  logic        apb_clk,
