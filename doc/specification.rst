@@ -445,8 +445,9 @@ upwards) and packed into framer words.
 
 With every neighbour offering and accepting data in every cycle, each
 direction moves one pair per cycle and a symbol starts every 512 cycles. The
-transmit path requests framer words only as the pairs need them, and the
-receive path drops ``fft_ready`` only as stated in section 6.3.
+transmit path holds at most three framer words ahead of the pair being
+issued, and words that arrive beyond the end of a symbol are kept for the next
+one. The receive path drops ``fft_ready`` only as stated in section 6.3.
 
 6.2 Receive latency
 -------------------
@@ -466,6 +467,8 @@ accepted. ``fft_ready`` is low
 * while the receive logic is in reset or ``RX_EN`` is 0 at a symbol boundary,
 * for one cycle when a control-port access to ``u_rxmap`` or ``u_feq`` has
   waited 64 cycles (section 8.4),
+* for about two cycles after the re-slicer has been held for a control-port
+  access to ``u_delay``, through the overwrite rule below,
 * when accepting the pair could overwrite a survivor word that a pass or the
   re-slicer has not yet read, or could make a second traceback pass pending.
 
@@ -500,8 +503,10 @@ clocks running. The two may be asserted alone or together.
 forced low from the second ``core_clk`` edge after the synchronizer output
 falls, and the rest of the core logic enters reset one edge later. On release
 the core logic leaves reset on the third edge after ``core_rst_n`` rises and
-the SRAM enables are freed with it. Every SRAM input is driven from a flop
-without reset, so no SRAM pin changes between clock edges. Memory contents
+the SRAM enables are freed with it. The SRAM address, data, mask, write-enable
+and enable inputs are driven from flops without reset, the enable and the read
+enable through one gate with the static ``scan_en``, so no SRAM pin changes
+between clock edges. Memory contents
 survive a core reset. A transfer accepted in the cycles between the fall of
 ``core_rst_n`` and the core logic entering reset is discarded.
 
@@ -527,11 +532,13 @@ are stitched.
 ----------
 
 The control port is an APB3 slave with a 16-bit byte address and 32-bit data.
-``ID`` completes with no wait state. Every other access is passed to the core
-clock as a four-phase request and acknowledge through two-flop synchronizers,
-with the address and write data held in registers without reset until the
-acknowledge returns to idle, and completes after several wait states. An
-address outside the map completes with ``apb_pslverr`` and no effect.
+Address bits 1:0 are ignored. ``ID`` and addresses outside the map complete
+with no wait state, an address outside the map with ``apb_pslverr`` and no
+effect. Every other access is passed to the core clock as a four-phase
+request and acknowledge through two-flop synchronizers, with the address and
+write data held in registers without reset until the acknowledge returns to
+idle, and completes after several wait states. A write to a read-only
+register or field completes without error and has no effect.
 
 8.2 Registers
 -------------
@@ -569,10 +576,10 @@ The transmit path frames symbols by the map's bit counts and the receive path
 by its own pair count, so a wrong ``last`` flag is only reported.
 
 A transmit symbol is in progress from the tone-map read of its pair 0 to the
-IFFT transfer of its pair 511. The transmitter reads the map of pair 0 as soon
-as ``TX_EN`` is set and the previous symbol has been issued, ahead of the
-framer data, so ``TX_BUSY`` stays high while it waits for the first framer
-word. A receive symbol is in progress from the FFT transfer of its pair 0 to
+IFFT transfer of its pair 511. The transmitter reads the map up to three
+pairs ahead of the pair it issues, also across a symbol boundary, and samples
+``TX_EN`` at the read of pair 0, so ``TX_BUSY`` stays high between symbols and
+while it waits for framer data as long as ``TX_EN`` is set. A receive symbol is in progress from the FFT transfer of its pair 0 to
 that of its pair 511.
 
 8.3 Memory windows
@@ -623,8 +630,9 @@ copy is set an access to a core register or memory is held for four
 ``apb_clk`` cycles. If the copy is still set then, the access completes with
 ``apb_pslverr`` and has no effect. Otherwise it is run normally, so an access
 in the first cycle after a core reset completes normally. An access already
-passed to the core when its reset begins completes with ``apb_pslverr``, and
-a write among them may have landed.
+passed to the core when its reset begins completes with ``apb_pslverr``
+unless its acknowledge reaches the APB side before the copy is set, in which
+case it completes normally. A write among them may have landed.
 
 When ``apb_rst_n`` falls during an access, the core completes a request that it
 has already granted and drops one that it has not. The request never reaches

@@ -1,0 +1,136 @@
+# ============================================================================
+# Makefile  build and check entry points
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN_JSON  ?= design.json
+PYTHON       ?= python3
+NUM_THREADS  ?= 4
+METRIC_WIDTH ?=
+FLOW         := build/flow
+SIGNOFF_TOML ?= signoff/crediton_tcm.toml
+
+export DESIGN_JSON NUM_THREADS METRIC_WIDTH
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS    := yosys
+
+.PHONY: synth floorplan grid place ci-flow check-floorplan check-flow check-sram-inputs signoff-early clean-flow \
+        ci ci-model ci-function
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+# A stage's stamp is named after a digest of the content of its inputs and of
+# the previous stage's key, so a stage reruns when a script, the RTL, a
+# setting or an earlier stage changes, and never for a date alone.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+digest = $(shell (cat $(1) && echo '$(2)') | sha1sum | cut -c1-16)
+
+COMMON_INPUTS    := flow/settings.tcl flow/load.tcl
+SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pin_order.tcl $(COMMON_INPUTS) constraints/func.sdc constraints/pin_order.cfg
+GRID_INPUTS      := flow/grid.tcl $(COMMON_INPUTS)
+PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl $(COMMON_INPUTS) constraints/func.sdc
+
+SYNTH_KEY     := $(call digest,$(SYNTH_INPUTS),METRIC_WIDTH=$(METRIC_WIDTH))
+FLOORPLAN_KEY := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
+GRID_KEY      := $(call digest,$(GRID_INPUTS),$(FLOORPLAN_KEY))
+PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
+
+SYNTH_STAMP     := $(FLOW)/synth/stamp-$(SYNTH_KEY)
+FLOORPLAN_STAMP := $(FLOW)/floorplan/stamp-$(FLOORPLAN_KEY)
+GRID_STAMP      := $(FLOW)/grid/stamp-$(GRID_KEY)
+PLACE_STAMP     := $(FLOW)/place/stamp-$(PLACE_KEY)
+
+# Stage $(1) runs command $(2) in a fresh folder, with its log and run time.
+define run_stage
+	rm -rf $(FLOW)/$(1) && mkdir -p $(FLOW)/$(1)
+	@echo "== $(1) ($(NUM_THREADS) threads), log in $(FLOW)/$(1)/$(1).log"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(FLOW)/$(1) $(2) > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1)/$(1).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(FLOW)/$(1)/runtime.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+grid: $(GRID_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(FLOW)/synth/reports/cells.txt
+	touch $@
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	$(call run_stage,floorplan,SYNTH_DIR=$(FLOW)/synth $(OPENROAD) flow/floorplan.tcl)
+	@cat $(FLOW)/floorplan/reports/outline.txt
+	touch $@
+
+$(GRID_STAMP): $(FLOORPLAN_STAMP)
+	$(call run_stage,grid,INPUT_DB=$(FLOW)/floorplan/crediton_tcm.odb $(OPENROAD) flow/grid.tcl)
+	touch $@
+
+$(PLACE_STAMP): $(GRID_STAMP)
+	$(call run_stage,place,SYNTH_DIR=$(FLOW)/synth INPUT_DB=$(FLOW)/grid/crediton_tcm.odb $(OPENROAD) flow/place.tcl)
+	@cat $(FLOW)/place/reports/wns.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# RATIO and UTILIZATION override the floorplan targets, to see the check fail.
+check-floorplan: $(PLACE_STAMP)
+	mkdir -p $(FLOW)/checks
+	RATIO=$(RATIO) UTILIZATION=$(UTILIZATION) \
+	SYNTH_DIR=$(FLOW)/synth FLOORPLAN_DIR=$(FLOW)/floorplan INPUT_DB=$(FLOW)/place/crediton_tcm.odb \
+	    $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(FLOW)/checks/floorplan.log
+
+check-flow: $(PLACE_STAMP)
+	mkdir -p $(FLOW)/checks
+	for mode in func shift; do \
+	    MODE=$$mode INPUT_DB=$(FLOW)/place/crediton_tcm.odb \
+	        $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/checks/flow_$$mode.log; \
+	done
+
+check-sram-inputs: $(PLACE_STAMP)
+	mkdir -p $(FLOW)/checks
+	INPUT_DB=$(FLOW)/place/crediton_tcm.odb $(OPENROAD) flow/check_sram_inputs.tcl 2>&1 | tee $(FLOW)/checks/sram_inputs.log
+
+signoff-early: $(PLACE_STAMP)
+	signoff run $(SIGNOFF_TOML) --early $(FLOW)/place/crediton_tcm.odb --out $(FLOW)/early
+
+ci-flow: check-floorplan check-flow check-sram-inputs signoff-early
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The model's self-test and the vectors it generates, the testbench with
+# coverage and mutants, and the flow through placement with its checks.
+ci-model:
+	$(PYTHON) -B model/crediton_model.py --self-test
+	rm -rf build/ci/cases
+	$(PYTHON) -B model/gen_cases.py --out build/ci/cases
+	diff -r build/ci/cases tests/cases
+
+ci-function:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-model ci-function ci-flow; do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,92 @@
+# ============================================================================
+# crediton_tcm.toml  Sign-off configuration of the base revision
+# ============================================================================
+include = "signoff/crediton_tcm.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/crediton_tcm.v"
+odb   = "build/flow/place/crediton_tcm.odb"
+gds   = "build/flow/final/crediton_tcm.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the core reset pin is sampled by u_core_reset.u_pin; the core logic is reset from a flop after it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through u_apb_reset in the APB domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.req_q"]
+reason = "four-phase control-port request into u_mem_arb.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mem_arb.ack_q"]
+reason = "four-phase acknowledge into u_apb_regs.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.in_reset_q"]
+reason = "core reset state into u_apb_regs.u_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata"]
+reason = "held without change while the request is up; the core reads them only after u_req_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mem_arb.ack_rdata"]
+reason = "held without change while the acknowledge is up; the APB side reads it only after u_ack_sync shows the acknowledge"
