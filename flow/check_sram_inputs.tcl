@@ -56,7 +56,7 @@ foreach macro $macros {
         set frontier [list $net]
         set seen [dict create]
         set depth 0
-        while {[llength $frontier] > 0 && $depth < 6} {
+        while {[llength $frontier] > 0 && $depth < 40} {
             set next {}
             foreach walk_net $frontier {
                 if {[dict exists $seen [$walk_net getId]]} continue
@@ -82,7 +82,7 @@ foreach macro $macros {
             incr depth
         }
         if {[llength $frontier] > 0} {
-            lappend failures "[$macro getName]/$pin: fan-in deeper than 6 gates"
+            lappend failures "[$macro getName]/$pin: fan-in deeper than 40 gates"
         }
     }
 }

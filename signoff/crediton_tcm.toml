@@ -90,3 +90,11 @@ reason = "held without change while the request is up; the core reads them only 
 scheme = "qualified"
 from   = ["u_mem_arb.ack_rdata"]
 reason = "held without change while the acknowledge is up; the APB side reads it only after u_ack_sync shows the acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register and memory location is a 32-bit word, so the byte-lane bits of the APB address are ignored"

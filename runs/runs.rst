@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst  Table of implementation runs
+.. ============================================================================
+
+==================
+Crediton-TCM Runs
+==================
+
+Each run that decided something has a record in this folder. The figures are
+at the slow corner in func mode with 5% OCV and the uncertainties in.
+
+.. table:: Runs
+
+   ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
+   Run   Commit    Stage reached            WNS (ns)  TNS (ns) Hold    Overflow    DRC    Area (um2)
+   ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
+   001   575d1ac   synthesis (W sweep)      n/a       n/a      n/a     n/a         n/a    455,091 cells
+   002A  n/a       placement, no repair     -6.285    -3006    n/a     n/a         n/a    n/a
+   002B  n/a       placement                -0.316    -1.10    n/a     3,845       n/a    n/a
+   002E  5817d42   placement                -0.202    -1.27    n/a     3,138       n/a    558,327 cells
+   ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
+
+The area column gives the standard-cell area; the macros add 582,349 um2 and
+the die is 1606.56 x 1285.20 um in run 002E.

@@ -1,0 +1,93 @@
+<!-- ======================================================================== -->
+<!-- README.md  Crediton-TCM implementation repository                      -->
+<!-- ======================================================================== -->
+
+# Crediton-TCM
+
+Crediton-TCM is the trellis-coded DMT modem datapath of an LED-fiber access
+transceiver, built flat as `crediton_tcm` on IHP SG13G2 at 117.5 MHz. It
+codes framer bits with a 16-state 4D Wei trellis code onto QAM tones of 1 to
+12 bits for the IFFT, and decodes FFT tones through a complex FEQ, a
+branch-metric unit, a 16-state ACS array, traceback over four survivor banks
+and a re-slicer back to framer bits. An APB3 port on its own clock reaches
+the registers and all eight SRAM macros. The design is about 32,700 logic
+cells at `METRIC_WIDTH` = 9.
+
+![Placed design, run 002E](runs/images/002_place.png)
+
+## Status
+
+The trial netlist is complete: specification, reference model, full RTL,
+self-checking testbench, constraints for both modes, and the flow through
+placement. The design is **not signed off**. No clock tree, routing, GDS or
+full sign-off run exists yet, and the global route at placement still
+overflows.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Testbench, 12 runs | pass | pass (`signoff --only bench`) | commit `5817d42` |
+| Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `5817d42` |
+| Receive latency | at most 260 cycles | 200 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `5817d42` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | signoff coverage, `5817d42` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 control | signoff mutants, `5817d42` |
+| Size | about 32,000 cells | 32,745 logic cells (W = 9) | run 001, `575d1ac` |
+| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.202 ns, TNS -1.27 ns after placement | run 002E, `5817d42` |
+| APB clock | 20 ns | met after placement | run 002E, `5817d42` |
+| Hold, slow and fast corners | slack at least 0 | not analysed | open |
+| Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 931 core, 22 to 24 APB); not timed | run 002E |
+| Outline | 1.25:1 at 52% | 1.2500:1 at 51.93% (die 1606.56 x 1285.20 um) | run 002E, `5817d42` |
+| Pin placement | buses north, control west | held by the floorplan check | run 002E, `5817d42` |
+| Routing layers | signals on Metal1 to Metal5 | set in the flow; not routed yet | open |
+| Static IR drop | at most 3% per rail | not measured at the workload | open |
+| DRC, LVS, antennas | clean | not run | open |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/specification.rst`), interface
+(`doc/interface.rst`), integration notes and review table
+(`doc/design_review.rst`); the bit-exact model and vectors; the RTL of every
+unit at full size; the testbench with its twelve runs, coverage and mutants;
+constraints for `func` and `shift`; the flow through placement with its
+checks and `signoff run --early`.
+
+Open: clock tree, hold repair, routing (global-route overflow 3,138 at
+placement, mostly Metal4 over `u_delay` and the survivor column), GDS, the
+full sign-off in both modes, the remaining control-port mutant survivors
+(five of twenty, each to get a better test), and placing the port registers
+next to their pins. The tone-erasure revision follows base sign-off.
+
+## Tools
+
+The project needs these tools, installed on the build machine: `signoff`
+(the project's sign-off, version 1.6d; only SIGNOFF PASS is signed off),
+Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator 5, Icarus Verilog,
+KLayout, the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow
+platform files in `$FLOW_HOME/platforms/ihp-sg13g2`. Python 3 with NumPy runs
+the model.
+
+## Use
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: model self-test and vectors, `signoff run --only lock,design,bench,coverage,mutants`, and `make ci-flow` |
+| `make synth`, `make floorplan`, `make grid`, `make place` | flow stages into `build/flow/<stage>/`, rerun when an input's content changes |
+| `make ci-flow` | flow through placement, then the floorplan, flow and SRAM-input checks and `signoff run --early` |
+| `tb/run.sh` | builds the testbench once and runs every run of `design.json` |
+| `python3 model/gen_cases.py --out tests/cases` | regenerates the vectors |
+
+`NUM_THREADS` (default 4) pins the thread count of every OpenROAD stage.
+`build/` is a work folder; the run records are in `runs/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench |
+| `model/` | reference model, vector generator, decoding-loss study |
+| `tests/cases/` | generated vectors |
+| `constraints/` | SDC per mode, pin-order file |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the flow checks |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | runs table and run records |
