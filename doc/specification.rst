@@ -660,3 +660,103 @@ the end of cycle ``n+2``.
    ``u_surv*``   24 writes, 16 merge reads, 16 decode       8 or more a block
                  reads or 8 side-data reads per block time
    ============  =========================================  ==================
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The die is a rectangle of 1.25 : 1, wider than tall, and the core holds the
+standard cells and the macros at 52% utilization at the floorplan. With the
+cell area ``A_c`` of the synthesized netlist (ABC buffers removed), the macro
+area ``A_m`` = 582,349 um2 and core margins of 12.00 um (25 sites) in x and
+11.34 um (3 rows) in y, the die height ``h`` solves
+
+.. code-block:: text
+
+   (1.25 h - 24.00) (h - 22.68) = (A_c + A_m) / 0.52
+
+and is rounded to whole rows and sites. At ``METRIC_WIDTH`` = 9,
+``A_c`` = 455,091 um2 gives a core of 1582.56 x 1262.52 um and a die of
+1606.56 x 1285.20 um (run 002E), 51.93% used at the floorplan.
+
+10.2 Macros
+-----------
+
+Every macro is placed unrotated (R0, pins south) or mirrored about x (MX,
+pins north), because its pins lie on Metal2 along one long edge and its supply
+pins run north to south on Metal4. Each faces its pins to the logic that uses
+it.
+
+.. table:: Macro placement
+
+   =====================  ==============================================  ======
+   Macro                  Place                                           Pins
+   =====================  ==============================================  ======
+   ``u_feq``              west end of the row 190 um below the north      north
+                          core edge
+   ``u_txmap``            east end of the same row                        north
+   ``u_rxmap``            south-west corner                               north
+   ``u_delay``            above ``u_rxmap`` across the 80 um tone channel south
+   ``u_surv0``            south-east, 40 um from the east core edge       north
+   ``u_surv1``            80 um above ``u_surv0``                         south
+   ``u_surv2``            on ``u_surv1``, back to back                    north
+   ``u_surv3``            80 um above ``u_surv2``                         south
+   =====================  ==============================================  ======
+
+The survivor banks form one column of two facing pairs, each pair around its
+own channel of 80 um that is open at both ends. The column is about 417 um
+tall. The channels were first sized at 65 um. At placement the global router
+found the lower channel's nets crossing the banks, where the macros leave no
+Metal4 capacity, and the 80 um channels cut that overflow by 40%.
+
+Rows stop 6 um short of a macro's pin edge and a hard blockage keeps cells
+10 um from its other edges. The north strip of 190 um holds the FEQ datapath
+under the FFT pins and the transmit datapath and packer under the framer pins.
+The BMU, the ACS array and the re-slicer sit between the tone channel and the
+survivor column, facing the channels' west mouths.
+
+10.3 Pins
+---------
+
+The four wide buses are on the north edge on Metal4, the FFT and IFFT buses
+on its west half and the framer buses on its east half, each in the
+neighbour's pin order. APB, clocks, resets and scan are on the west edge on
+Metal3. The order is kept in ``constraints/pin_order.cfg`` and given in the
+Crediton-TCM Interface, section 4.
+
+11 Clocking
+===========
+
+``core_clk`` and ``apb_clk`` each have their own tree, entered on the west
+edge. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) cut the clock to
+register groups loaded only on a valid, among them the FEQ and BMU pipeline
+stages and the SRAM input registers, and take ``scan_en`` on their test
+enable so that gated flops shift. The kit's fanout limit of 8 binds every
+clock net.
+
+SRAM outputs are late (6.4 to 6.6 ns clock-to-output at the slow corner for
+the 512-word macros and 5.2 to 5.4 ns for the others), and their inputs need
+0.8 to 1.05 ns of hold at the slow corner. The SRAM clock pins are therefore
+clocked up to about 0.6 ns ahead of their neighbouring flops at the slow
+corner and never after them. The read paths gain the same time, and the rest
+of the hold is met with delay cells at the pin edges, for which room is left
+along every pin edge.
+
+The tone-erasure revision adds six flops to the BMU stages, so the base tree
+leaves a free sink on the gated leaves of those stages near the tone channel.
+
+12 Power
+========
+
+Standard-cell rails on Metal1 (0.44 um) connect to TopMetal1 straps running
+north to south (6 um wide every 75.6 um) and to TopMetal2 straps running east
+to west (10 um wide every 90 um). Over each SRAM, Metal5 straps (2.5 um wide
+every 12 um) cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and join TopMetal1. The 12 um pitch is below the 18.9 um that
+``VDDARRAY!`` spans on a 64-word macro. The grid is fed only at block pins on
+the TopMetal2 strap ends at the east and west die edges, where the chip's ring
+connects. The TopMetal2 straps of the two nets stand 35 um apart, above the
+5 um that lines wider than 5 um must keep. The static drop on each rail must
+stay within 3% at the workload's power.
