@@ -134,3 +134,27 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------------
+# NETLIST is the netlist under test. By default it is the placed one, written
+# from the placed database while placement writes no netlist of its own.
+CHECKS         := build/checks
+PLACED_NETLIST := $(or $(wildcard $(FLOW)/place/crediton_tcm.v),$(CHECKS)/place/crediton_tcm.v)
+NETLIST        ?= $(PLACED_NETLIST)
+SCAN_LIST      ?= $(FLOW)/place/scan_chains.txt
+
+.PHONY: check-scan check-xprop
+
+$(CHECKS)/place/crediton_tcm.v: $(FLOW)/place/crediton_tcm.odb checks/write_netlist.tcl
+	mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT=$@.partial $(OPENROAD) checks/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	    { tail -20 $(@D)/write_netlist.log; exit 1; }
+	mv $@.partial $@
+
+check-scan: $(NETLIST)
+	checks/scan_shift.sh $(NETLIST) $(SCAN_LIST) $(CHECKS)/scan
+
+check-xprop: $(NETLIST)
+	checks/xprop.sh --netlist $(NETLIST) --work $(CHECKS)/xprop

@@ -85,6 +85,23 @@ def corner_pushes(rng, points, loads, share, distance):
     return push
 
 
+def place_symbol_end(load_v, load_w, pairs, offset, changeable):
+    """Moves first-tone loads of the changeable pairs, within 1 to 12, until the
+    data bits of the first `pairs` pairs end `offset` bits into a framer word."""
+    for pair in changeable:
+        x, y, _ = model.effective_loads(load_v, load_w)
+        total = int(model.data_bits_per_pair(x[0], y[0])[:pairs].sum())
+        shift = (offset - total) % 32
+        if shift == 0:
+            return
+        if shift > 16:
+            shift -= 32
+        load_v[pair] = np.clip(load_v[pair] + shift, 1, model.MAX_LOAD)
+    x, y, _ = model.effective_loads(load_v, load_w)
+    total = int(model.data_bits_per_pair(x[0], y[0])[:pairs].sum())
+    assert total % 32 == offset, "no load change places the symbol end"
+
+
 def software_map(rng, load_v, load_w):
     """Receive map with the same loads and gain fields that the datapath ignores."""
     junk = rng.integers(0, 2048, size=(2, model.PAIRS))
@@ -153,13 +170,19 @@ def random_case(rng):
 
 def loads_case(rng):
     case = Case("loads", 2, "Every pair of loads 1 to 12 at least three times, noise pushing "
-                "cross points into corner blocks")
+                "cross points into corner blocks.  The 10 data bits of pair 511 cross a word "
+                "boundary")
     combinations = np.array([(x, y) for x in range(1, 13) for y in range(1, 13)])
     extra = combinations[rng.integers(0, len(combinations), model.BODY_PAIRS - 3 * len(combinations))]
     body = np.concatenate([combinations, combinations, combinations, extra])
-    body = body[rng.permutation(model.BODY_PAIRS)]
+    order = rng.permutation(model.BODY_PAIRS)
+    body = body[order]
     load_v = np.concatenate([body[:, 0], [1, 11]])
     load_w = np.concatenate([body[:, 1], [12, 2]])
+
+    # Pair 511 starts 27 bits into a word, so its 10 bits end in the next
+    # word. Only pairs beyond the three rounds of combinations are changed.
+    place_symbol_end(load_v, load_w, model.PAIRS - 1, 27, np.flatnonzero(order >= 3 * len(combinations)))
 
     loads = np.stack([load_v, load_w], axis=-1)
     gains = fitting_gains(rng, loads, 200, 400)
@@ -174,7 +197,8 @@ def loads_case(rng):
 
 
 def invalid_case(rng):
-    case = Case("invalid", 2, "Loads 0, 13, 14 and 15 and (1,1) in pairs 510 and 511 in both maps")
+    case = Case("invalid", 2, "Loads 0, 13, 14 and 15 and (1,1) in pairs 510 and 511 in both maps.  "
+                "Pairs 510 and 511 carry no data bits and pair 509 fills the final word exactly")
     load_v = rng.integers(1, 13, size=model.PAIRS)
     load_w = rng.integers(1, 13, size=model.PAIRS)
     for loads in (load_v, load_w):
@@ -182,6 +206,12 @@ def invalid_case(rng):
         loads[wrong] = np.resize([0, 13, 14, 15], 64)
     load_v[510], load_w[510] = 1, 1
     load_v[511], load_w[511] = 0, 0
+
+    # Pairs 510 and 511 carry no data bits, and the data bits of pair 509
+    # fill the final word of the symbol exactly.
+    valid = (load_v[:model.BODY_PAIRS] >= 1) & (load_v[:model.BODY_PAIRS] <= model.MAX_LOAD) \
+        & (load_w[:model.BODY_PAIRS] >= 1) & (load_w[:model.BODY_PAIRS] <= model.MAX_LOAD)
+    place_symbol_end(load_v, load_w, model.BODY_PAIRS, 0, np.flatnonzero(valid))
 
     x, y, _ = model.effective_loads(load_v, load_w)
     loads = np.stack([x[0], y[0]], axis=-1)
@@ -209,11 +239,16 @@ def workload_case(rng):
 def maxdist_case(rng):
     case = Case("maxdist", 2, "Receive tones at full scale, beyond every subset, in every pair of "
                 "symbol 0 and in a random half of the pairs of symbol 1, the rest exactly on the "
-                "transmitted points.  Transmit gains cover 0 to 2047")
+                "transmitted points.  Transmit gains cover 0 to 2047.  Pair 510 fills the final "
+                "word exactly and pair 511 carries no data bits")
     load_v = rng.integers(1, 13, size=model.PAIRS)
     load_w = rng.integers(1, 13, size=model.PAIRS)
-    load_v[510], load_w[510] = 1, 2
+    load_v[510], load_w[510] = 2, 3
     load_v[511], load_w[511] = 2, 1
+
+    # The two data bits of pair 510 fill the final word exactly, and pair
+    # 511 carries none.
+    place_symbol_end(load_v, load_w, model.PAIRS - 1, 0, np.arange(model.BODY_PAIRS))
     gains = rng.integers(0, 2048, size=(model.PAIRS, 2))
     txmap = model.pack_tone_map(load_v, gains[:, 0], load_w, gains[:, 1])
     transmit_case(case, rng, txmap)

@@ -41,9 +41,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
+reason = "scan flops and chains are inserted by the flow after synthesis; the RTL leaves scan_in unread and ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -391,6 +391,11 @@ module crediton_tcm_tb;
   bit          sinks_ignore;
   int          ignored_outputs;
 
+  // FFT cycles blocked while no cause of a drop is present
+  bit          fft_strict;
+  int          strict_blocked;
+  int          strict_first;
+
   // transfers seen at the falling edge, which complete on the next rising one
   bit          fft_fire;
   bit          ifft_fire;
@@ -490,6 +495,11 @@ module crediton_tcm_tb;
 
     if (fft_valid && !fft_ready)
       fft_blocked++;
+    if (fft_strict && fft_valid && !fft_ready) begin
+      if (strict_blocked == 0)
+        strict_first = int'(cycle);
+      strict_blocked++;
+    end
     if (frm_rx_valid && !frm_rx_ready)
       rx_stalled++;
 
@@ -990,10 +1000,26 @@ module crediton_tcm_tb;
   // ==========================================================================
   // Background control-port reader
   // ==========================================================================
+  localparam int READ_MEMORIES = 0;
+  localparam int READ_ALL      = 1;
+  localparam int READ_NO_HOLD  = 2;
+
+  // u_txmap, the survivor banks and the registers, whose waits never hold
+  // the receive path
+  localparam int NO_HOLD_TARGETS [9] = '{0, 4, 5, 6, 7, 8, 9, 10, 11};
+
   bit reader_enable = 0;
   bit reader_active = 0;
-  bit reader_registers;
+  int reader_set;
   int reader_reads;
+
+  function automatic int reader_target(input int count);
+    case (reader_set)
+      READ_MEMORIES: return count % 8;
+      READ_ALL:      return count % 12;
+      default:       return NO_HOLD_TARGETS[count % 9];
+    endcase
+  endfunction
 
   function automatic logic [15:0] reader_address(input int target);
     case (target)
@@ -1017,7 +1043,7 @@ module crediton_tcm_tb;
       reader_active = 1;
       while (reader_enable) begin
         logic [31:0] data;
-        apb_read(reader_address(reader_reads % (reader_registers ? 12 : 8)), data);
+        apb_read(reader_address(reader_target(reader_reads)), data);
         reader_reads++;
         repeat (random_range(apb_random, 0, 2))
           @(posedge apb_clk);
@@ -1161,7 +1187,7 @@ module crediton_tcm_tb;
     if (ifft_gap_left == 0)
       ifft_gap_left = ifft_next_gap(ifft_received);
     blocked_before   = fft_blocked;
-    reader_registers = 1;
+    reader_set       = READ_ALL;
     reader_enable    = 1;
     extend_streams(symbols);
     wait_streams(symbols);
@@ -1235,8 +1261,20 @@ module crediton_tcm_tb;
   // ==========================================================================
   // Run: back-to-back symbols with the framer stalling
   // ==========================================================================
+  localparam int STALL_CYCLES = 300;
+  localparam int STALL_STEP   = 3;
+
   task automatic test_stall();
-    int count;
+    int          count;
+    int          first_word;
+    int          end_word;
+    int          stalls;
+    int          started;
+    int          longest;
+    int          bank;
+    logic [31:0] data;
+
+    // phase 1: random framer stalls on back-to-back symbols
     set_gaps(0, 0, 0, 0, 0, 0, 12, 160);
     start_case(0);
     count = 2 * symbols;
@@ -1246,23 +1284,80 @@ module crediton_tcm_tb;
     if (fft_blocked == 0)
       fail("the framer stalls never held fft_ready low, so back-pressure was not exercised");
     check_idle_registers(status_case, "after the framer stalls");
+
+    // phase 2: long framer stalls every few words of one symbol, with the
+    // FFT sending in every cycle. The back end stops in every block in turn,
+    // and a stopped back end leaves the banks idle, so each survivor read
+    // must complete within its stall.
+    set_gaps(0, 0, 0, 0, 0, 0, 0, 0);
+    side_data_check = 1;
+    first_word = rx_words_for(count);
+    end_word   = rx_words_for(count + 1);
+    extend_streams(count + 1);
+    stalls  = 0;
+    longest = 0;
+    for (int word = first_word + STALL_STEP; word < end_word - 1; word += STALL_STEP) begin
+      phase = $sformatf("stall phase 2, framer stall at receive word %0d", word - first_word);
+      wait (rx_received >= word);
+      rx_gap_left = STALL_CYCLES;
+      stalls++;
+      for (int i = 0; i < 4; i++) begin
+        bank    = (stalls + i) % 4;
+        started = int'(cycle);
+        apb_read(surv_address(bank, random_range(test_random, 0, 23), random_range(test_random, 0, 1)), data);
+        if (int'(cycle) - started > longest)
+          longest = int'(cycle) - started;
+        if (rx_gap_left == 0) begin
+          fail($sformatf("a read of u_surv%0d during a framer stall of %0d cycles at receive word %0d completed only after the stall",
+                         bank, STALL_CYCLES, word - first_word));
+          break;
+        end
+      end
+      wait (rx_gap_left == 0);
+    end
+    wait_streams(count + 1);
+    side_data_check = 0;
+    $display("measured: %0d framer stalls of %0d cycles, longest survivor read within them %0d core cycles",
+             stalls, STALL_CYCLES, longest);
+    check_idle_registers(status_case, "after the long framer stalls");
   endtask
 
   // ==========================================================================
   // Run: maximum-distance tones at full rate
   // ==========================================================================
-  // The control port reads every memory and register meanwhile, so that
-  // accesses wait out the 64 cycles and hold the datapath clients.
+  // The control port reads meanwhile, so that accesses wait out the 64
+  // cycles and hold the datapath clients, first only those off the receive
+  // path and then every memory and register.
   task automatic test_maxdist();
+    int quiet_symbols;
+
     set_gaps(0, 0, 0, 0, 0, 0, 0, 0);
-    start_case(0);
-    extend_streams(2 * symbols);
-    reader_registers = 1;
-    reader_enable    = 1;
-    wait_streams(2 * symbols);
+    quiet_symbols = 4 * symbols;
+    start_case(quiet_symbols + 2 * symbols);
+
+    // phase 1: no access can hold the receive path or stall its back end,
+    // so fft_ready stays high from the first pair on
+    phase = "maxdist phase 1, reads that hold no receive client";
+    reader_set    = READ_NO_HOLD;
+    reader_enable = 1;
+    wait (fft_sent >= 1);
+    fft_strict = 1;
+    wait (fft_sent >= quiet_symbols * PAIRS);
+    fft_strict = 0;
+    stop_reader();
+    $display("measured: %0d control-port reads of u_txmap, survivor banks and registers over %0d symbols, %0d FFT cycles blocked",
+             reader_reads, quiet_symbols, strict_blocked);
+    if (strict_blocked != 0)
+      fail($sformatf("fft_ready was low in %0d cycles from cycle %0d with the framer ready and no access holding the receive path",
+                     strict_blocked, strict_first));
+
+    phase = "maxdist phase 2, reads of every memory and register";
+    reader_set    = READ_ALL;
+    reader_enable = 1;
+    wait_streams(quiet_symbols + 2 * symbols);
     stop_reader();
     report_stream_counts();
-    $display("measured: %0d control-port reads during the symbols", reader_reads);
+    $display("measured: %0d control-port reads in both phases", reader_reads);
     check_idle_registers(status_case, "after the maximum-distance symbols");
   endtask
 
@@ -1275,7 +1370,7 @@ module crediton_tcm_tb;
     start_case(0);
     count = 2 * symbols;
     extend_streams(count);
-    reader_registers = 0;
+    reader_set       = READ_MEMORIES;
     reader_enable    = 1;
     phase = "readback, first receive symbol";
     wait (rx_symbols_done >= 1);
@@ -1963,7 +2058,7 @@ module crediton_tcm_tb;
     apb_idle_since    = -1.0;
     apb_accesses      = 0;
     reader_enable     = 0;
-    reader_registers  = 0;
+    reader_set        = READ_MEMORIES;
     reader_reads      = 0;
     maps_known        = 0;
     side_data_check   = 0;
@@ -1980,6 +2075,9 @@ module crediton_tcm_tb;
     fft_blocked       = 0;
     rx_stalled        = 0;
     sinks_ignore      = 0;
+    fft_strict        = 0;
+    strict_blocked    = 0;
+    strict_first      = 0;
     resets_strict     = 0;
     ignored_outputs   = 0;
     fft_fire          = 0;
@@ -2012,12 +2110,16 @@ module crediton_tcm_tb;
     $display("run %s, seed %0d, core_clk %0.3f ns, apb_clk 20 ns", test_name, seed, period_ns);
 
     // power-up reset at the minimum length, released at random times
-    clocks_on = 1;
+    // Outputs are not judged until the reset has acted: a netlist starts
+    // from any state, and the core enters reset only five edges in.
+    sinks_ignore = 1;
+    clocks_on    = 1;
     #(RESET_LENGTH + random_range(test_random, 0, 40));
     core_rst_n = 1;
     #(random_range(test_random, 0, 40));
     apb_rst_n = 1;
     wait_cycles(8);
+    sinks_ignore = 0;
 
     case (test_name)
       "workload", "maxdist", "loads", "invalid": case_name = test_name;

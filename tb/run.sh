@@ -34,10 +34,14 @@ bench = design["bench"]
 with open(work + "/sources.f", "w") as out:
     for folder in (design.get("inc") or []) + (bench.get("inc") or []):
         out.write("+incdir+%s\n" % folder)
-    for name, value in (design.get("defines") or {}).items():
-        out.write("+define+%s=%s\n" % (name, value))
-    for name, value in (bench.get("defines") or {}).items():
-        out.write("+define+%s=%s\n" % (name, value))
+    # defines come as a list of names or as a table of values
+    for defines in (design.get("defines"), bench.get("defines")):
+        if isinstance(defines, dict):
+            for name, value in defines.items():
+                out.write("+define+%s=%s\n" % (name, value))
+        else:
+            for name in defines or []:
+                out.write("+define+%s\n" % name)
     for path in design["files"] + bench["files"]:
         out.write(path + "\n")
 with open(work + "/runs.txt", "w") as out:
