@@ -18,6 +18,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    002A  n/a       placement, no repair     -6.285    -3006    n/a     n/a         n/a    n/a
    002B  n/a       placement                -0.316    -1.10    n/a     3,845       n/a    n/a
    002E  5817d42   placement                -0.202    -1.27    n/a     3,138       n/a    558,327 cells
+   003   7c1091b   bench, mutants, checks   n/a       n/a      n/a     n/a         n/a    n/a
    ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and

@@ -28,13 +28,13 @@ overflows.
 | Testbench, 12 runs | pass | pass (`signoff --only bench`) | commit `5817d42` |
 | Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `5817d42` |
 | Receive latency | at most 260 cycles | 200 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `5817d42` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | signoff coverage, `5817d42` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 control | signoff mutants, `5817d42` |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage, `7c1091b` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | signoff mutants, `7c1091b` |
 | Size | about 32,000 cells | 32,745 logic cells (W = 9) | run 001, `575d1ac` |
 | Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.202 ns, TNS -1.27 ns after placement | run 002E, `5817d42` |
 | APB clock | 20 ns | met after placement | run 002E, `5817d42` |
 | Hold, slow and fast corners | slack at least 0 | not analysed | open |
-| Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 931 core, 22 to 24 APB); not timed | run 002E |
+| Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 922 core, 22 to 24 APB) and flushed by `make check-scan`; not timed | run 002E |
 | Outline | 1.25:1 at 52% | 1.2500:1 at 51.93% (die 1606.56 x 1285.20 um) | run 002E, `5817d42` |
 | Pin placement | buses north, control west | held by the floorplan check | run 002E, `5817d42` |
 | Routing layers | signals on Metal1 to Metal5 | set in the flow; not routed yet | open |
@@ -52,8 +52,8 @@ checks and `signoff run --early`.
 
 Open: clock tree, hold repair, routing (global-route overflow 3,138 at
 placement, mostly Metal4 over `u_delay` and the survivor column), GDS, the
-full sign-off in both modes, the remaining control-port mutant survivors
-(five of twenty, each to get a better test), and placing the port registers
+full sign-off in both modes, three mutant survivors that change no
+behaviour the specification fixes (listed in `runs/003_verification.rst`), and placing the port registers
 next to their pins. The tone-erasure revision follows base sign-off.
 
 ## Tools
