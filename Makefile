@@ -115,7 +115,8 @@ clean-flow:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The model's self-test and the vectors it generates, the testbench with
-# coverage and mutants, and the flow through placement with its checks.
+# coverage and mutants, the flow through placement with its checks, and the
+# scan-shift and reset simulations of the placed netlist.
 ci-model:
 	$(PYTHON) -B model/crediton_model.py --self-test
 	rm -rf build/ci/cases
@@ -127,7 +128,7 @@ ci-function:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-model ci-function ci-flow; do \
+	for step in ci-model ci-function ci-flow check-scan check-xprop; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
