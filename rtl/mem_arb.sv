@@ -163,7 +163,7 @@ module mem_arb (
   logic        ack_q;
   logic [7:0]  dp_busy;
   logic        start;
-  logic        free;
+  logic        ready;
   logic        grant_any;
   logic        abort;
   logic [7:0]  grant;
@@ -225,12 +225,14 @@ module mem_arb (
   assign start = req_sync & ~pending_q & ~(|read_step_q) & ~ack_q;
 
   // The datapath has priority, and no access starts while the SRAM enables
-  // are forced low ahead of a core reset.
-  assign free           = ~(|(target_q[7:0] & dp_busy));
-  assign grant_any      = pending_q & req_sync & free & ~mem_quiet;
+  // are forced low ahead of a core reset. Each memory's grant looks only at
+  // its own datapath request, so no client's request reaches another
+  // memory's input registers.
+  assign ready          = pending_q & req_sync & ~mem_quiet;
+  assign grant          = target_q[7:0] & ~dp_busy & {8{ready}};
+  assign register_grant = ready & (|target_q[SYMBOLS:CONTROL]);
+  assign grant_any      = (|grant) | register_grant;
   assign abort          = pending_q & ~req_sync;
-  assign grant          = target_q[7:0] & {8{grant_any}};
-  assign register_grant = grant_any & (|target_q[SYMBOLS:CONTROL]);
 
   // Memory reads return two cycles after the grant and reach ack_rdata one
   // cycle later.
