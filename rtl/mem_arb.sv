@@ -164,6 +164,10 @@ module mem_arb (
   logic [7:0]  dp_busy;
   logic        start;
   logic        ready;
+  logic        hold_ready;
+  logic        hold_front;
+  logic        hold_tx;
+  logic        hold_reslice;
   logic        grant_any;
   logic        abort;
   logic [7:0]  grant;
@@ -188,7 +192,6 @@ module mem_arb (
   logic        waiting;
   logic [5:0]  wait_count;
   logic        wait_stall;
-  logic        hold_due;
 
   // ==========================================================================
   // Request handshake
@@ -427,7 +430,15 @@ module mem_arb (
   // A delay-buffer hold is placed on an odd cycle, where the re-slicer reads.
   assign waiting    = pending_q & req_sync & ~grant_any;
   assign wait_stall = target_q[DELAY] & ~delay_even_q;
-  assign hold_due   = waiting & (wait_count == 6'd63) & ~wait_stall;
+
+  // Each hold looks only at the busy signal of its own memory, which is the
+  // same function for the one-hot target and keeps every other client's
+  // request out of the hold registers beside the clients.
+  assign hold_ready   = pending_q & req_sync & (wait_count == 6'd63);
+  assign hold_front   = hold_ready & ((target_q[RXMAP] & (mem_quiet | dp_busy[RXMAP]))
+                                    | (target_q[FEQ] & (mem_quiet | dp_busy[FEQ])));
+  assign hold_tx      = hold_ready & target_q[TXMAP] & (mem_quiet | dp_busy[TXMAP]);
+  assign hold_reslice = hold_ready & target_q[DELAY] & (mem_quiet | dp_busy[DELAY]) & delay_even_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -441,9 +452,9 @@ module mem_arb (
       end else if (!((wait_count == 6'd63) & wait_stall)) begin
         wait_count <= wait_count + 6'd1;
       end
-      rx_front_hold <= hold_due & (target_q[RXMAP] | target_q[FEQ]);
-      tx_issue_hold <= hold_due & target_q[TXMAP];
-      reslice_hold  <= hold_due & target_q[DELAY];
+      rx_front_hold <= hold_front;
+      tx_issue_hold <= hold_tx;
+      reslice_hold  <= hold_reslice;
     end
   end
 
