@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS    := yosys
 
-.PHONY: synth floorplan grid place ci-flow check-floorplan check-flow check-sram-inputs signoff-early clean-flow \
+.PHONY: synth floorplan grid place cts route final ci-flow check-floorplan check-flow check-sram-inputs check-free-sinks signoff-early clean-flow \
         ci ci-model ci-function
 
 # ----------------------------------------------------------------------------
@@ -34,17 +34,27 @@ COMMON_INPUTS    := flow/settings.tcl flow/load.tcl
 SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pin_order.tcl $(COMMON_INPUTS) constraints/func.sdc constraints/pin_order.cfg
 GRID_INPUTS      := flow/grid.tcl $(COMMON_INPUTS)
-PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl $(COMMON_INPUTS) constraints/func.sdc
+PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+CTS_INPUTS       := flow/cts.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+ROUTE_INPUTS     := flow/route.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
+                    constraints/func.sdc constraints/shift.sdc
 
 SYNTH_KEY     := $(call digest,$(SYNTH_INPUTS),METRIC_WIDTH=$(METRIC_WIDTH))
 FLOORPLAN_KEY := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 GRID_KEY      := $(call digest,$(GRID_INPUTS),$(FLOORPLAN_KEY))
 PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
+CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
+ROUTE_KEY     := $(call digest,$(ROUTE_INPUTS),$(CTS_KEY))
+FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(ROUTE_KEY))
 
 SYNTH_STAMP     := $(FLOW)/synth/stamp-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(FLOW)/floorplan/stamp-$(FLOORPLAN_KEY)
 GRID_STAMP      := $(FLOW)/grid/stamp-$(GRID_KEY)
 PLACE_STAMP     := $(FLOW)/place/stamp-$(PLACE_KEY)
+CTS_STAMP       := $(FLOW)/cts/stamp-$(CTS_KEY)
+ROUTE_STAMP     := $(FLOW)/route/stamp-$(ROUTE_KEY)
+FINAL_STAMP     := $(FLOW)/final/stamp-$(FINAL_KEY)
 
 # Stage $(1) runs command $(2) in a fresh folder, with its log and run time.
 define run_stage
@@ -62,6 +72,9 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 grid: $(GRID_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
@@ -80,6 +93,39 @@ $(GRID_STAMP): $(FLOORPLAN_STAMP)
 $(PLACE_STAMP): $(GRID_STAMP)
 	$(call run_stage,place,SYNTH_DIR=$(FLOW)/synth INPUT_DB=$(FLOW)/grid/crediton_tcm.odb $(OPENROAD) flow/place.tcl)
 	@cat $(FLOW)/place/reports/wns.txt
+	touch $@
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	$(call run_stage,cts,INPUT_DB=$(FLOW)/place/crediton_tcm.odb $(OPENROAD) flow/cts.tcl)
+	@cat $(FLOW)/cts/reports/timing_func.txt
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	$(call run_stage,route,INPUT_DB=$(FLOW)/cts/crediton_tcm.odb $(OPENROAD) flow/route.tcl)
+	@cat $(FLOW)/route/reports/timing_func.txt
+	touch $@
+
+# The GDS is streamed with absolute LEF paths, because KLayout reads a lyt's
+# LEF paths from the DEF's folder and silently drops vias otherwise.
+SRAMS    := 512x32 512x64 64x64 256x48
+KIT_LEFS := $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(foreach size,$(SRAMS),$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+            $(foreach size,$(SRAMS),$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	$(call run_stage,final,INPUT_DB=$(FLOW)/route/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
+	klayout -zz -r flow/stream.py \
+	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
+	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$$(echo $(KIT_LEFS))" -rd gds="$$(echo $(KIT_GDS))" \
+	    -rd def_file=$(FLOW)/final/crediton_tcm.def -rd top=crediton_tcm \
+	    -rd out=$(FLOW)/final/crediton_tcm.gds > $(FLOW)/final/stream.log 2>&1 || { tail -20 $(FLOW)/final/stream.log; exit 1; }
+	for mode in func shift; do \
+	    MODE=$$mode STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/final/crediton_tcm.odb \
+	        $(OPENROAD) flow/timing.tcl > $(FLOW)/final/timing_$$mode.log 2>&1 || { tail -20 $(FLOW)/final/timing_$$mode.log; exit 1; }; \
+	    cat $(FLOW)/final/reports/timing_$$mode.txt; \
+	done
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -102,6 +148,12 @@ check-flow: $(PLACE_STAMP)
 check-sram-inputs: $(PLACE_STAMP)
 	mkdir -p $(FLOW)/checks
 	INPUT_DB=$(FLOW)/place/crediton_tcm.odb $(OPENROAD) flow/check_sram_inputs.tcl 2>&1 | tee $(FLOW)/checks/sram_inputs.log
+
+# FANOUT_LIMIT overrides the kit's 8, to see the check fail.
+check-free-sinks: $(CTS_STAMP)
+	mkdir -p $(FLOW)/checks
+	FANOUT_LIMIT=$(FANOUT_LIMIT) INPUT_DB=$(FLOW)/cts/crediton_tcm.odb \
+	    $(OPENROAD) flow/free_sinks.tcl 2>&1 | tee $(FLOW)/checks/free_sinks.log
 
 signoff-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_TOML) --early $(FLOW)/place/crediton_tcm.odb --out $(FLOW)/early

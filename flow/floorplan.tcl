@@ -137,6 +137,57 @@ foreach {wrapper x y orientation} $placement {
 }
 
 # ----------------------------------------------------------------------------
+# Macro test inputs
+# ----------------------------------------------------------------------------
+# repair_tie_fanout gives each tied BIST and delay input of a macro its own
+# tie cell, about 140 on a 64x64 bank, and the placer spread them over both
+# sides of the macro. One tie cell now serves each group of tie_group pins
+# along the edge, so that the channels keep their sites for the wrappers and
+# the hold delay cells, and no tie net crosses a macro.
+proc tie_driver {net} {
+    global tie_pattern
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp $tie_pattern [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set removed_ties 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach master_name [list [lindex $tie_low 0] [lindex $tie_high 0]] {
+        set tied {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set tie [tie_driver $net]
+            if {$tie eq "" || [[$tie getMaster] getName] ne $master_name} continue
+            lappend tied [list [[$iterm getBBox] xMin] $iterm]
+        }
+        set tied [lsort -integer -index 0 $tied]
+        for {set first 0} {$first < [llength $tied]} {incr first $tie_group} {
+            set group [lrange $tied $first [expr {$first + $tie_group - 1}]]
+            set keeper [[lindex $group 0 1] getNet]
+            foreach entry [lrange $group 1 end] {
+                set iterm [lindex $entry 1]
+                set old [$iterm getNet]
+                set tie [tie_driver $old]
+                $iterm disconnect
+                $iterm connect $keeper
+                if {[llength [$old getITerms]] == 1} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $old
+                    incr removed_ties
+                }
+            }
+        }
+    }
+}
+puts "floorplan: $removed_ties macro tie cells merged"
+
+# ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 # Rows stop short of every macro by the pin-edge halo, and a hard blockage

@@ -43,6 +43,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Sizing and buffering before the tree, so that the placed slack shows the
 # logic and not the weak drivers that synthesis picked for short wires.
 repair_timing -setup -skip_last_gasp
+source flow/reports.tcl
+if {[remove_buffer_chains $block]} {
+    repair_timing -setup -skip_last_gasp
+}
 global_connect
 
 # ----------------------------------------------------------------------------

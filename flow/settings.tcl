@@ -40,6 +40,7 @@ set abc_load_pf     0.006
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
 set tie_pattern     {^sg13g2_tie(hi|lo)$}
+set tie_group       4
 set kept_wrappers   {clock_gate sync_2ff reset_sync}
 
 # Clock gates are instantiated, scan flops come from scan replacement and
@@ -90,7 +91,10 @@ set halo_other_edge       10.0
 set survivor_channel      80.0
 set survivor_east_gap     40.0
 set tone_channel          80.0
-set north_strip           190.0
+# The north strip is 270 um, not the first estimate of 190, because at 190
+# the FEQ datapath spilled south of u_feq and its adder chains crossed the
+# macro, each net going round its east end (8.4 ns over at global route).
+set north_strip           270.0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -114,5 +118,45 @@ set scan_domains          {core_clk apb_clk}
 set scan_chains_per_domain 4
 set scan_band_height      20.0
 
-# Capacity reductions per layer, for the congestion estimate only
-set layer_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Capacity held back per layer in global routing. Metal2 keeps room for the
+# pin access of every cell, and Metal4 and Metal5 carry no cell pins. With
+# 0.65, 0.50 and 0.15 the placement overflowed by 3,138 in the gap east of
+# u_delay and at the survivor channel mouths. With these values the detailed
+# router still spends its last iterations in that gap.
+set layer_adjustment      {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.05}
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# Leaves of 7 keep one sink free under the fanout limit of 8 on every leaf.
+set cts_cluster_size      7
+set cts_cluster_diameter  60.0
+set cts_buffer_distance   100.0
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer       sg13g2_buf_16
+set cts_split_buffer      sg13g2_buf_8
+
+# SRAM clock pins lead their earliest neighbouring flop at the slow corner by
+# about the advance, and by at least the margin
+set sram_clock_advance    0.40
+set sram_tap_margin       0.05
+set sram_tap_reach        200.0
+
+set cts_setup_margin      0.05
+set cts_hold_margin       0.06
+set hold_delay_cells      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global-route overflow let through to detailed routing. After the tree it
+# was 63 to 158, on a few nets round the west end of u_feq.
+set route_congestion_iterations 10
+set route_overflow_limit  200
+set route_hold_margin     0.03
+set route_end_iteration   64
+set antenna_cell          sg13g2_antennanp
+set antenna_ratio_margin  20
+set antenna_rounds        2
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules             $platform_dir/rcx_patterns.rules

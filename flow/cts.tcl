@@ -1,0 +1,202 @@
+# ============================================================================
+# cts.tcl  clock trees, SRAM clock taps and timing repair
+# ============================================================================
+set input_db $::env(INPUT_DB)
+source flow/load.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
+read_sdc constraints/func.sdc
+source $rc_script
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layer_min-$routing_layer_max
+
+source flow/reports.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would balance the macros with the flops. Their clock pins
+# are taken off here and tapped from the tree ahead of their neighbours below.
+set sram_clock_net {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    dict set sram_clock_net [$inst getName] [$iterm getNet]
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Every clock net drives at most the kit's fanout limit of 8, and leaves
+# stop at 7 so that each leaf keeps one free sink for the tone-erasure flops.
+# No dummy loads, because the tree builder looks for an inverter that the
+# buffer list does not hold (CTS-0118).
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size         $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers     $cts_buffer_distance \
+    -buf_list                     $cts_buffers \
+    -root_buf                     $cts_root_buffer \
+    -apply_ndr none \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+# The tree builder can leave a gate's first net with more than 8 buffer
+# inputs. Those are split into groups of 8 behind buffers placed at each
+# group's centre, which adds one level to that branch only.
+set split 0
+foreach net [clock_nets $block] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= 8} continue
+    set cells [sta_cell_map]
+    set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set groups [expr {int(ceil([llength $ordered] / 8.0))}]
+    set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set group [lrange $ordered $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        set pins [lmap iterm $group { [dict get $cells [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName] }]
+        insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]] \
+            -buffer_name clksplit_$split -net_name clksplit_net_$split
+        incr split
+    }
+}
+puts "cts: $split buffers split clock nets over a fanout of 8"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+# Each macro's clock pin is tapped from the net of its own clock's tree whose
+# slow arrival lies closest to its earliest neighbour less the advance, among
+# the nets within reach, and never later than that neighbour less a margin.
+# Arrivals are read before the tap, and the report after repair shows them
+# with the tap's own load.
+proc tree_nets {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set cells [sta_cell_map]
+set reach [ord::microns_to_dbu $sram_tap_reach]
+set taps {}
+dict for {name root} $sram_clock_net {
+    set macro [$block findInst $name]
+    set neighbours [macro_neighbours $macro]
+    set arrivals [lmap inst $neighbours { pin_arrival $cells $inst CLK slow }]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set target [expr {$earliest - $sram_clock_advance}]
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # A net is tapped beside one of its buffer inputs, so that pin's arrival
+    # and place stand for the tap.
+    set best ""
+    set best_error 1e9
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+            set arrival [pin_arrival $cells $inst [[$iterm getMTerm] getName] slow]
+            if {$arrival > $earliest - $sram_tap_margin} continue
+            set error [expr {abs($arrival - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+                set best_arrival $arrival
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no tree net within reach of $name ahead of its neighbours" }
+    [$macro findITerm A_CLK] connect $best
+    lappend taps [list $name [$best getName] [llength $neighbours] $best_arrival $earliest [tcl::mathfunc::max {*}$arrivals]]
+}
+set tap_report [open $stage_dir/reports/sram_taps.txt w]
+puts $tap_report [format "%-16s %-34s %5s %8s %8s %8s" macro "tree net" flops tap first last]
+foreach tap $taps {
+    puts $tap_report [format "%-16s %-34s %5d %8.3f %8.3f %8.3f" {*}$tap]
+}
+close $tap_report
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set cells [sta_cell_map]
+
+utl::redirectFileBegin $stage_dir/reports/before_repair.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+utl::redirectFileEnd
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair, both corners
+# ----------------------------------------------------------------------------
+# Hold repair may take the delay cells that synthesis and placement were
+# denied. The margin covers the step from placement parasitics to routed
+# ones.
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+
+# A second pass sizes the buffers left at the chain ends, without
+# rebuffering, which strings the chains again.
+if {[remove_buffer_chains $block]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp -sequence "unbuffer,sizeup"
+}
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0.0
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+write_db $stage_dir/$design_name.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+stage_timing_report $stage_dir/reports func
+report_clock_tree $stage_dir/reports $block
+report_sram_pins $stage_dir/reports $block
