@@ -678,8 +678,8 @@ area ``A_m`` = 582,349 um2 and core margins of 12.00 um (25 sites) in x and
    (1.25 h - 24.00) (h - 22.68) = (A_c + A_m) / 0.52
 
 and is rounded to whole rows and sites. At ``METRIC_WIDTH`` = 9,
-``A_c`` = 455,091 um2 gives a core of 1582.56 x 1262.52 um and a die of
-1606.56 x 1285.20 um (run 002E), 51.93% used at the floorplan.
+``A_c`` = 455,585 um2 gives a core of 1582.56 x 1262.52 um and a die of
+1606.56 x 1285.20 um (run 005), 51.95% used at the floorplan.
 
 10.2 Macros
 -----------
@@ -694,7 +694,7 @@ it.
    =====================  ==============================================  ======
    Macro                  Place                                           Pins
    =====================  ==============================================  ======
-   ``u_feq``              west end of the row 190 um below the north      north
+   ``u_feq``              west end of the row 270 um below the north      north
                           core edge
    ``u_txmap``            east end of the same row                        north
    ``u_rxmap``            south-west corner                               north
@@ -712,8 +712,13 @@ found the lower channel's nets crossing the banks, where the macros leave no
 Metal4 capacity, and the 80 um channels cut that overflow by 40%.
 
 Rows stop 6 um short of a macro's pin edge and a hard blockage keeps cells
-10 um from its other edges. The north strip of 190 um holds the FEQ datapath
+10 um from its other edges. The north strip of 270 um holds the FEQ datapath
 under the FFT pins and the transmit datapath and packer under the framer pins.
+It was first sized at 190 um, where the FEQ datapath spilled south of
+``u_feq`` and its adder nets had to run round the macro's east end.
+
+Macro inputs that are tied off (BIST pins, unused masks) share one tie cell
+among four neighbouring pins, so the tie cells stay at the pin edge.
 The BMU, the ACS array and the re-slicer sit between the tone channel and the
 survivor column, facing the channels' west mouths.
 

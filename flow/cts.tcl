@@ -124,26 +124,31 @@ dict for {name root} $sram_clock_net {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
     # A net is tapped beside one of its buffer inputs, so that pin's arrival
-    # and place stand for the tap.
+    # and place stand for the tap. Where no net within reach leads the
+    # neighbours, the reach doubles, since a lead is required and a longer
+    # clock wire to the macro is the lesser cost.
     set best ""
     set best_error 1e9
-    foreach net [tree_nets $root] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-            set arrival [pin_arrival $cells $inst [[$iterm getMTerm] getName] slow]
-            if {$arrival > $earliest - $sram_tap_margin} continue
-            set error [expr {abs($arrival - $target)}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-                set best_arrival $arrival
+    foreach scale {1 2 4 8} {
+        foreach net [tree_nets $root] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) > $scale * $reach} continue
+                set arrival [pin_arrival $cells $inst [[$iterm getMTerm] getName] slow]
+                if {$arrival > $earliest - $sram_tap_margin} continue
+                set error [expr {abs($arrival - $target)}]
+                if {$error < $best_error} {
+                    set best $net
+                    set best_error $error
+                    set best_arrival $arrival
+                }
             }
         }
+        if {$best ne ""} break
     }
-    if {$best eq ""} { error "cts: no tree net within reach of $name ahead of its neighbours" }
+    if {$best eq ""} { error "cts: no tree net leads the neighbours of $name" }
     [$macro findITerm A_CLK] connect $best
     lappend taps [list $name [$best getName] [llength $neighbours] $best_arrival $earliest [tcl::mathfunc::max {*}$arrivals]]
 }

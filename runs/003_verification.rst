@@ -82,3 +82,13 @@ and with a wrong chain length. ``make check-xprop`` found no unknown control
 output after both resets on the RTL and on the placed netlist, and failed on a
 copy of ``rx_feq.sv`` without the ``fft_ready`` reset and on a netlist with a
 pair-counter reset tied off.
+
+5 Equivalence
+=============
+
+``signoff run --only equiv,rtl`` on the placed database of run 002E (RTL of
+commit ``7c1091b``) passed both checks: the placed netlist equals the
+synthesized one (6 of 6 items, 9 s) and matches the RTL (6 of 6 items,
+42 s), each compared with ``scan_en`` and ``test_mode`` held at 0 and the
+scan outputs left out.
+

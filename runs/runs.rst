@@ -19,7 +19,11 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    002B  n/a       placement                -0.316    -1.10    n/a     3,845       n/a    n/a
    002E  5817d42   placement                -0.202    -1.27    n/a     3,138       n/a    558,327 cells
    003   7c1091b   bench, mutants, checks   n/a       n/a      n/a     n/a         n/a    n/a
+   004   84f0e0e   detailed route, stopped  -0.220    -0.739   +0.013  63 (GR)     466    610,052 cells
+   005   bf150d5   placement (clean clone)  -0.142    -0.941   n/a     4           n/a    552,837 cells
    ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
-the die is 1606.56 x 1285.20 um in run 002E.
+the die is 1606.56 x 1285.20 um in every run so far. Run 004's timing is on
+global-route parasitics after repair, its hold figure is the fast corner's,
+and its DRC count is the detailed router's after iteration 8.

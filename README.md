@@ -13,31 +13,34 @@ and a re-slicer back to framer bits. An APB3 port on its own clock reaches
 the registers and all eight SRAM macros. The design is about 32,700 logic
 cells at `METRIC_WIDTH` = 9.
 
-![Placed design, run 002E](runs/images/002_place.png)
+![Placed design, run 005](runs/images/005_place.png)
 
 ## Status
 
 The trial netlist is complete: specification, reference model, full RTL,
 self-checking testbench, constraints for both modes, and the flow through
-placement. The design is **not signed off**. No clock tree, routing, GDS or
-full sign-off run exists yet, and the global route at placement still
-overflows.
+placement. The clock-tree stage works and the routing stage runs, but
+detailed routing has not converged yet, so no routed database, GDS or full
+sign-off run exists. The design is **not signed off**. The figures below are
+from commit `bf150d5` unless a row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench, 12 runs | pass | pass (`signoff --only bench`) | commit `5817d42` |
-| Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `5817d42` |
-| Receive latency | at most 260 cycles | 200 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `5817d42` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage, `7c1091b` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | signoff mutants, `7c1091b` |
-| Size | about 32,000 cells | 32,745 logic cells (W = 9) | run 001, `575d1ac` |
-| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.202 ns, TNS -1.27 ns after placement | run 002E, `5817d42` |
-| APB clock | 20 ns | met after placement | run 002E, `5817d42` |
-| Hold, slow and fast corners | slack at least 0 | not analysed | open |
-| Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 922 core, 22 to 24 APB) and flushed by `make check-scan`; not timed | run 002E |
-| Outline | 1.25:1 at 52% | 1.2500:1 at 51.93% (die 1606.56 x 1285.20 um) | run 002E, `5817d42` |
-| Pin placement | buses north, control west | held by the floorplan check | run 002E, `5817d42` |
-| Routing layers | signals on Metal1 to Metal5 | set in the flow; not routed yet | open |
+| Testbench, 12 runs | pass | pass (`signoff --only bench`) | run 005, `bf150d5` |
+| Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `bf150d5` |
+| Receive latency | at most 260 cycles | 200 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `bf150d5` |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | run 005, `bf150d5` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | run 005, `bf150d5` |
+| Gate-level simulation | every run on both netlists | pass on the synthesized and placed netlists | run 003, `a5be993` |
+| Equivalence | netlist equals RTL | `equiv` and `rtl` pass on the placed netlist of run 002E | run 003, RTL of `7c1091b` |
+| Size | about 32,000 cells | 32,761 logic cells (W = 9) | run 005, `bf150d5` |
+| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.142 ns, TNS -0.94 ns after placement; -0.220 ns on global-route parasitics after repair | runs 005 and 004 |
+| APB clock | 20 ns | met after placement | run 005, `bf150d5` |
+| Hold, slow and fast corners | slack at least 0 | +0.154 ns slow, +0.013 ns fast on global-route parasitics; not routed | run 004, `84f0e0e` |
+| Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 922 core, 22 to 24 APB) and flushed by `make check-scan`; not timed | run 005 |
+| Outline | 1.25:1 at 52% | 1.2500:1 at 51.95% (die 1606.56 x 1285.20 um) | run 005, `bf150d5` |
+| Pin placement | buses north, control west | held by the floorplan check | run 005, `bf150d5` |
+| Routing layers | signals on Metal1 to Metal5 | set in the flow; detailed route stopped at 466 violations | run 004 |
 | Static IR drop | at most 3% per rail | not measured at the workload | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -50,11 +53,15 @@ unit at full size; the testbench with its twelve runs, coverage and mutants;
 constraints for `func` and `shift`; the flow through placement with its
 checks and `signoff run --early`.
 
-Open: clock tree, hold repair, routing (global-route overflow 3,138 at
-placement, mostly Metal4 over `u_delay` and the survivor column), GDS, the
-full sign-off in both modes, three mutant survivors that change no
-behaviour the specification fixes (listed in `runs/003_verification.rst`), and placing the port registers
-next to their pins. The tone-erasure revision follows base sign-off.
+Open: detailed routing, which stopped at 466 violations after eight
+iterations, nearly all of them in the junction east of `u_delay` where the
+tone channel and both survivor channels meet (run 004); then the final
+database and GDS, the full sign-off in both modes (DRC, LVS, antennas,
+extracted timing at every corner, power and IR drop), shift-mode timing, and
+placing the port registers next to their pins. Three mutant survivors change
+no behaviour that the specification fixes and are listed in
+`runs/003_verification.rst`. RTL freeze has not been declared. The
+tone-erasure revision follows base sign-off.
 
 ## Tools
 
@@ -70,7 +77,7 @@ the model.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model self-test and vectors, `signoff run --only lock,design,bench,coverage,mutants`, and `make ci-flow` |
-| `make synth`, `make floorplan`, `make grid`, `make place` | flow stages into `build/flow/<stage>/`, rerun when an input's content changes |
+| `make synth`, `floorplan`, `grid`, `place`, `cts`, `route`, `final` | flow stages into `build/flow/<stage>/`, rerun when an input's content changes |
 | `make ci-flow` | flow through placement, then the floorplan, flow and SRAM-input checks and `signoff run --early` |
 | `tb/run.sh` | builds the testbench once and runs every run of `design.json` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the vectors |
