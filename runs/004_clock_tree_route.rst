@@ -136,3 +136,25 @@ DRC, LVS, extracted timing, power and IR drop were not run. Shift mode was
 checked only for its constraints. The final stage was tried once on an
 unrouted clock-tree database, where the GDS streamed with every cell
 present; vias of a routed GDS are not checked yet.
+
+6 Clock tree on the run 005 placement
+=====================================
+
+``make cts NUM_THREADS=6`` on commit ``4b2b3d4`` (the placement of run 005
+with the per-memory holds of ``mem_arb``) met every func-mode check before
+routing, in 51 s:
+
+.. code-block:: text
+
+   corner check    WNS (ns)   TNS (ns)
+   slow   setup       0.051      0.000
+   slow   hold        0.069      0.000
+   fast   setup       2.718      0.000
+   fast   hold        0.059      0.000
+
+The SRAM clock pins were tapped 0.38 to 0.73 ns ahead of their earliest
+neighbouring flop at the slow corner (``reports/sram_taps.txt``). The first
+try of this stage stopped because no tree net within 200 um of
+``u_txmap.u_macro`` led its neighbours; the search now widens its reach
+instead. A routing run of this database was started and had not finished
+when this record was written.
