@@ -10,7 +10,7 @@ Run 005: Placement of the current flow, clean clone
 =====
 
 ``bash .ci/run`` was run in a fresh clone of commit ``bf150d5`` with an empty
-home folder and no build folder, with 8 threads. It took about 7.5 minutes
+home folder and no build folder, with 8 threads. It took 6 minutes
 and ended ``5 passed, 0 failed``: the model self-test and vectors, the
 function checks (bench, coverage 100%, mutants 29 of 30 and 18 of 20), the
 flow through placement with the floorplan, flow and SRAM-input checks and
