@@ -102,7 +102,7 @@ synchronizer. Their lengths in the current placement are listed below.
    ========  ============  =================================
    Chains    Clock         Flops, current placement
    ========  ============  =================================
-   0 to 3    ``core_clk``  931 each
+   0 to 3    ``core_clk``  922 each
    4 to 7    ``apb_clk``   24, 22, 22 and 23
    ========  ============  =================================
 
@@ -118,8 +118,8 @@ port, which writes and reads each word.
 ----------------------------
 
 The die is a 1.25:1 rectangle sized for 52% utilization. At the floorplan
-stage of the current flow it measures 1,616.16 x 1,292.76 um, with a core of
-1,592.16 x 1,270.08 um. The LEF of the routed block will give the final
+stage of the current flow it measures 1,606.56 x 1,285.20 um, with a core of
+1,582.56 x 1,262.52 um. The LEF of the routed block will give the final
 outline.
 
 Signal pins are 0.26 um wide and 0.80 um long. Their spans and layers are
@@ -143,9 +143,11 @@ block's power grid, and no channel over the block is kept for chip signals.
 ------------------
 
 The views and their state at the time of writing are listed below. The
-Makefile runs the flow to placement (targets ``synth``, ``floorplan``,
-``grid`` and ``place`` with their checks). The clock tree, routing and the
-export of the hand-off views are later flow stages.
+Makefile runs the flow through placement (targets ``synth``, ``floorplan``,
+``grid`` and ``place`` with their checks), the clock tree (``cts``), routing
+(``route``) and the export of the database, netlist and GDS (``final``).
+Detailed routing has not yet converged, so the routed views do not exist
+yet.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -169,10 +171,10 @@ export of the hand-off views are later flow stages.
      - ``build/flow/synth/crediton_tcm.v`` (``make synth``)
      - exists, without scan chains and clock tree. The placed database holds
        the stitched chains.
-   * - Routed netlist, SPEF
-     - later flow stages
-     - not produced yet
-   * - GDS, LEF, Liberty
+   * - Routed netlist, GDS
+     - ``make final`` into ``build/flow/final/``
+     - not produced yet, routing open
+   * - SPEF, LEF, Liberty
      - later flow stages
      - not produced yet
 
