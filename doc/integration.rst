@@ -131,8 +131,8 @@ section 4. The pitch follows from the current outline.
    ======  ============  ======  ==========  ============
    Edge    Span          Pins    Layer       Pitch, um
    ======  ============  ======  ==========  ============
-   north   0.03 to 0.47  110     Metal4      6.5
-   north   0.53 to 0.97  70      Metal4      10.2
+   north   0.03 to 0.47  110     Metal4      6.4
+   north   0.53 to 0.97  70      Metal4      10.1
    west    0.33 to 0.67  107     Metal3      4.1
    ======  ============  ======  ==========  ============
 
