@@ -269,12 +269,12 @@ module rx_survivor (
   // Read tags and capture registers
   // --------------------------------------------------------------------------
 
-  // Three tag stages to the read data
-  logic        tag_valid  [1:3];
-  logic        tag_decode [1:3];
-  logic        tag_first  [1:3];
-  logic [1:0]  tag_bank   [1:3];
-  logic [3:0]  tag_word   [1:3];
+  // Three tag stages to the read data and one to the selected word
+  logic        tag_valid  [1:4];
+  logic        tag_decode [1:4];
+  logic        tag_first  [1:4];
+  logic [1:0]  tag_bank   [1:4];
+  logic [3:0]  tag_word   [1:4];
   logic        side_issue;
   logic [1:0]  side_flight;
   logic [63:0] bank_rdata [4];
@@ -282,7 +282,7 @@ module rx_survivor (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 1; i <= 3; i++) begin
+      for (int i = 1; i <= 4; i++) begin
         tag_valid[i]  <= 1'b0;
         tag_decode[i] <= 1'b0;
         tag_first[i]  <= 1'b0;
@@ -296,7 +296,7 @@ module rx_survivor (
       tag_first[1]  <= engine_first;
       tag_bank[1]   <= read_bank;
       tag_word[1]   <= engine_word;
-      for (int i = 2; i <= 3; i++) begin
+      for (int i = 2; i <= 4; i++) begin
         tag_valid[i]  <= tag_valid[i-1];
         tag_decode[i] <= tag_decode[i-1];
         tag_first[i]  <= tag_first[i-1];
@@ -341,6 +341,8 @@ module rx_survivor (
   // --------------------------------------------------------------------------
 
   // Two steps per word, odd step first, stored by step position
+  logic        select_clk;
+  logic [63:0] selected;
   logic [3:0]  trace_state;
   logic [3:0]  state_in;
   logic [3:0]  state_mid;
@@ -351,18 +353,35 @@ module rx_survivor (
   logic        reversal_half;
   logic [2:0]  reversal [64];
 
-  assign trace_word     = captured[tag_bank[3]];
-  assign state_in       = tag_first[3] ? engine_state : trace_state;
+  // The banks sit in two channels, so the bank select is registered before
+  // the trace step. The wires from both channels then have a cycle of their
+  // own and the two-step trace loop stays local.
+  clock_gate u_select_gate (
+    .clock       (clk),
+    .enable      (tag_valid[3]),
+    .test_enable (scan_en),
+    .gated_clock (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n)
+      selected <= 64'd0;
+    else
+      selected <= captured[tag_bank[3]];
+  end
+
+  assign trace_word     = selected;
+  assign state_in       = tag_first[4] ? engine_state : trace_state;
   assign odd_decision   = trace_word[32 + 2*state_in +: 2];
   assign state_mid      = predecessor(state_in, odd_decision);
   assign even_decision  = trace_word[2*state_mid +: 2];
-  assign reversal_write = tag_valid[3] & tag_decode[3];
-  assign reversal_half  = tag_bank[3][0];
+  assign reversal_write = tag_valid[4] & tag_decode[4];
+  assign reversal_half  = tag_bank[4][0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       trace_state <= 4'd0;
-    else if (tag_valid[3])
+    else if (tag_valid[4])
       trace_state <= predecessor(state_mid, even_decision);
   end
 
@@ -371,8 +390,8 @@ module rx_survivor (
       for (int e = 0; e < 64; e++)
         reversal[e] <= 3'd0;
     end else if (reversal_write) begin
-      reversal[{reversal_half, tag_word[3], 1'b1}] <= {odd_decision, state_in[3]};
-      reversal[{reversal_half, tag_word[3], 1'b0}] <= {even_decision, state_mid[3]};
+      reversal[{reversal_half, tag_word[4], 1'b1}] <= {odd_decision, state_in[3]};
+      reversal[{reversal_half, tag_word[4], 1'b0}] <= {even_decision, state_mid[3]};
     end
   end
 
@@ -432,7 +451,7 @@ module rx_survivor (
       if (step_load & (stream_step == 5'd31))
         stream_block <= stream_block + 4'd1;
 
-      if (reversal_write & (tag_word[3] == 4'd0))
+      if (reversal_write & (tag_word[4] == 4'd0))
         reversal_full[reversal_half] <= 1'b1;
       if (step_load & (stream_step == 5'd31))
         reversal_full[stream_block[0]] <= 1'b0;
