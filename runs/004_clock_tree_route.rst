@@ -156,5 +156,17 @@ The SRAM clock pins were tapped 0.38 to 0.73 ns ahead of their earliest
 neighbouring flop at the slow corner (``reports/sram_taps.txt``). The first
 try of this stage stopped because no tree net within 200 um of
 ``u_txmap.u_macro`` led its neighbours; the search now widens its reach
-instead. A routing run of this database was started and had not finished
-when this record was written.
+instead.
+
+The routing stage on this database (6 threads) left a global-route overflow
+of 6. On global-route parasitics the slow setup was -4.155 ns before repair
+and -0.963 ns on 42 endpoints after it, with hold met at both corners
+(+0.030 ns slow, +0.031 ns fast). Every failing path ran from
+``u_rx_survivor.tag_bank`` through the four-bank read select into
+``trace_state`` and the reversal buffer: the capture registers of the two
+bank pairs sit in their own channels, on both sides of the back-to-back
+middle pair, and the select brought their wires into the two-step trace
+loop. Commit ``68f918d`` registers the selected word before the trace step,
+at one cycle more per pass (receive latency 201 cycles). Detailed routing of
+this database was running when this record was written; it rests on the RTL
+before that change.

@@ -28,7 +28,7 @@ from commit `bf150d5` unless a row says otherwise.
 |---|---|---|---|
 | Testbench, 12 runs | pass | pass (`signoff --only bench`) | run 005, `bf150d5` |
 | Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `bf150d5` |
-| Receive latency | at most 260 cycles | 200 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `bf150d5` |
+| Receive latency | at most 260 cycles | 201 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `68f918d` |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | run 005, `bf150d5` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | run 005, `bf150d5` |
 | Gate-level simulation | every run on both netlists | pass on the synthesized and placed netlists | run 003, `a5be993` |
