@@ -34,7 +34,7 @@ from commit `bf150d5` unless a row says otherwise.
 | Gate-level simulation | every run on both netlists | pass on the synthesized and placed netlists | run 003, `a5be993` |
 | Equivalence | netlist equals RTL | `equiv` and `rtl` pass on the placed netlist of run 002E | run 003, RTL of `7c1091b` |
 | Size | about 32,000 cells | 32,761 logic cells (W = 9) | run 005, `bf150d5` |
-| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.142 ns after placement, +0.051 ns after the clock tree (placement parasitics); -0.220 ns on global-route parasitics in the earlier routing run | runs 005 and 004 |
+| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.142 ns after placement, +0.051 ns after the clock tree (placement parasitics), -0.963 ns on global-route parasitics after repair (the trace path that `68f918d` registers; not rerun) | runs 005 and 004 |
 | APB clock | 20 ns | met after placement | run 005, `bf150d5` |
 | Hold, slow and fast corners | slack at least 0 | +0.069 ns slow, +0.059 ns fast after the clock tree; not routed | run 004, `4b2b3d4` |
 | Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 922 core, 22 to 24 APB) and flushed by `make check-scan`; not timed | run 005 |
