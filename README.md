@@ -13,7 +13,7 @@ and a re-slicer back to framer bits. An APB3 port on its own clock reaches
 the registers and all eight SRAM macros. The design is about 32,700 logic
 cells at `METRIC_WIDTH` = 9.
 
-![Placed design, run 005](runs/images/005_place.png)
+![Placed design, run 006](runs/images/006_place.png)
 
 ## Status
 
@@ -22,24 +22,24 @@ self-checking testbench, constraints for both modes, and the flow through
 placement. The clock-tree stage works and the routing stage runs, but
 detailed routing has not converged yet, so no routed database, GDS or full
 sign-off run exists. The design is **not signed off**. The figures below are
-from commit `bf150d5` unless a row says otherwise.
+from commit `68f918d` (run 006) unless a row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench, 12 runs | pass | pass (`signoff --only bench`) | run 005, `bf150d5` |
-| Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `bf150d5` |
+| Testbench, 12 runs | pass | pass (`signoff --only bench`) | run 006, `68f918d` |
+| Symbol cadence | at most 587 cycles | 512 cycles (`FIGURE symbol_cycles`) | bench `workload`, `68f918d` |
 | Receive latency | at most 260 cycles | 201 cycles (`FIGURE rx_latency_cycles`) | bench `workload`, `68f918d` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | run 005, `bf150d5` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | run 005, `bf150d5` |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | run 006, `68f918d` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | run 006, `68f918d` |
 | Gate-level simulation | every run on both netlists | pass on the synthesized and placed netlists | run 003, `a5be993` |
 | Equivalence | netlist equals RTL | `equiv` and `rtl` pass on the placed netlist of run 002E | run 003, RTL of `7c1091b` |
-| Size | about 32,000 cells | 32,761 logic cells (W = 9) | run 005, `bf150d5` |
-| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.142 ns after placement, +0.051 ns after the clock tree (placement parasitics), -0.963 ns on global-route parasitics after repair (the trace path that `68f918d` registers; not rerun) | runs 005 and 004 |
-| APB clock | 20 ns | met after placement | run 005, `bf150d5` |
+| Size | about 32,000 cells | 32,838 logic cells (W = 9) | run 006, `68f918d` |
+| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.069 ns, TNS -0.51 ns after placement (run 006); on the previous commit +0.051 ns after the clock tree and -0.963 ns on global-route parasitics after repair, from the trace path that `68f918d` registers | runs 006 and 004 |
+| APB clock | 20 ns | met after placement | run 006, `68f918d` |
 | Hold, slow and fast corners | slack at least 0 | +0.069 ns slow, +0.059 ns fast after the clock tree; not routed | run 004, `4b2b3d4` |
-| Scan shift mode | 40 ns, 8 chains | chains stitched (4 x 922 core, 22 to 24 APB) and flushed by `make check-scan`; not timed | run 005 |
-| Outline | 1.25:1 at 52% | 1.2500:1 at 51.95% (die 1606.56 x 1285.20 um) | run 005, `bf150d5` |
-| Pin placement | buses north, control west | held by the floorplan check | run 005, `bf150d5` |
+| Scan shift mode | 40 ns, 8 chains | chains stitched (4 in each domain) and flushed by `make check-scan`; not timed | run 006 |
+| Outline | 1.25:1 at 52% | 1.2500:1 at 52.07% (die 1606.56 x 1285.20 um) | run 006, `68f918d` |
+| Pin placement | buses north, control west | held by the floorplan check | run 006, `68f918d` |
 | Routing layers | signals on Metal1 to Metal5 | set in the flow; detailed route stopped at 466 violations | run 004 |
 | Static IR drop | at most 3% per rail | not measured at the workload | open |
 | DRC, LVS, antennas | clean | not run | open |
