@@ -49,8 +49,26 @@ The trace paths no longer lead. The worst path is the packer's ready into the
 delay-buffer write data through the re-slicer's read request, which shares
 the wrapper's input multiplexer with the BMU's writes. The global-route
 overflow at placement rose from 4 to 107, on Metal2 and Metal4, with the
-same floorplan; it was not analysed further. The clock tree and routing were
-not run on this commit.
+same floorplan; it was not analysed further.
+
+3 Clock tree
+============
+
+``make cts NUM_THREADS=8`` in the main build folder on the same commit gave
+the same placement (TNS -0.506 ns) and, after the tree and repair, met every
+func-mode check on placement parasitics:
+
+.. code-block:: text
+
+   corner check    WNS (ns)   TNS (ns)
+   slow   setup       0.004      0.000
+   slow   hold        0.067      0.000
+   fast   setup       2.739      0.000
+   fast   hold        0.060      0.000
+
+The SRAM clock pins were tapped 0.14 to 0.62 ns ahead of their earliest
+neighbouring flop at the slow corner (``build/flow/cts/reports/sram_taps.txt``).
+Routing of this database had not finished when this record was written.
 
 .. image:: images/006_place.png
    :width: 600
