@@ -68,7 +68,27 @@ func-mode check on placement parasitics:
 
 The SRAM clock pins were tapped 0.14 to 0.62 ns ahead of their earliest
 neighbouring flop at the slow corner (``build/flow/cts/reports/sram_taps.txt``).
-Routing of this database had not finished when this record was written.
+4 Global route
+==============
+
+``make route NUM_THREADS=8`` on this database left a global-route overflow
+of 30 (Metal2 9, Metal3 4, Metal4 11, Metal5 6). On global-route
+parasitics, before and after the repair of slew, setup and hold:
+
+.. code-block:: text
+
+   corner check    WNS (ns)   TNS (ns)        after repair   WNS (ns)   TNS (ns)
+   slow   setup      -5.781   -972.464                        -0.005     -0.007
+   slow   hold       -0.432    -37.390                         0.102      0.000
+   fast   setup       2.462      0.000                         2.794      0.000
+   fast   hold       -0.360    -37.390                         0.021      0.000
+
+The two endpoints left at the slow corner are in the FEQ adder tree
+(``u_rx_feq.tones_c[7]`` to ``part_sum[80]``, -0.005 ns) and on the survivor
+write data (``u_rx_survivor.stream_step[0]`` to ``u_surv3.wdata_q[41]``,
+-0.002 ns). The registered bank select removed the trace paths that had
+failed by 0.963 ns. Detailed routing of this database was started and had
+not finished when this record was written.
 
 .. image:: images/006_place.png
    :width: 600

@@ -23,6 +23,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    005   bf150d5   placement (clean clone)  -0.142    -0.941   n/a     4           n/a    552,837 cells
    004b  4b2b3d4   global route, repaired   -0.963    -18.99   +0.030  6 (GR)      n/a    n/a
    006   68f918d   placement (clean clone)  -0.069    -0.506   n/a     107         n/a    n/a
+   006b  68f918d   global route, repaired   -0.005    -0.007   +0.021  30 (GR)     n/a    n/a
    ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and

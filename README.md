@@ -34,9 +34,9 @@ from commit `68f918d` (run 006) unless a row says otherwise.
 | Gate-level simulation | every run on both netlists | pass on the synthesized and placed netlists | run 003, `a5be993` |
 | Equivalence | netlist equals RTL | `equiv` and `rtl` pass on the placed netlist of run 002E | run 003, RTL of `7c1091b` |
 | Size | about 32,000 cells | 32,838 logic cells (W = 9) | run 006, `68f918d` |
-| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.069 ns after placement and +0.004 ns after the clock tree (placement parasitics); on the previous commit -0.963 ns on global-route parasitics after repair, from the trace path that `68f918d` registers | runs 006 and 004 |
+| Core clock, slow corner, OCV | 8.51 ns, slack at least 0 | WNS -0.069 ns after placement, +0.004 ns after the clock tree, -0.005 ns (2 endpoints) on global-route parasitics after repair; not routed | run 006, `68f918d` |
 | APB clock | 20 ns | met after placement | run 006, `68f918d` |
-| Hold, slow and fast corners | slack at least 0 | +0.067 ns slow, +0.060 ns fast after the clock tree; not routed | run 006, `68f918d` |
+| Hold, slow and fast corners | slack at least 0 | +0.102 ns slow, +0.021 ns fast on global-route parasitics after repair; not routed | run 006, `68f918d` |
 | Scan shift mode | 40 ns, 8 chains | chains stitched (4 in each domain) and flushed by `make check-scan`; not timed | run 006 |
 | Outline | 1.25:1 at 52% | 1.2500:1 at 52.07% (die 1606.56 x 1285.20 um) | run 006, `68f918d` |
 | Pin placement | buses north, control west | held by the floorplan check | run 006, `68f918d` |
@@ -53,9 +53,11 @@ unit at full size; the testbench with its twelve runs, coverage and mutants;
 constraints for `func` and `shift`; the flow through placement with its
 checks and `signoff run --early`.
 
-Open: detailed routing, which stopped at 466 violations after eight
-iterations, nearly all of them in the junction east of `u_delay` where the
-tone channel and both survivor channels meet (run 004); then the final
+Open: detailed routing. The last commit's global route leaves an overflow
+of 30 with setup and hold nearly met (run 006); an earlier detailed route
+stopped at 466 violations after eight iterations, nearly all in the junction
+east of `u_delay` where the tone channel and both survivor channels meet
+(run 004). Then the final
 database and GDS, the full sign-off in both modes (DRC, LVS, antennas,
 extracted timing at every corner, power and IR drop), shift-mode timing, and
 placing the port registers next to their pins. Three mutant survivors change
