@@ -53,7 +53,7 @@ unit at full size; the testbench with its twelve runs, coverage and mutants;
 constraints for `func` and `shift`; the flow through placement with its
 checks and `signoff run --early`.
 
-Open: detailed routing. The last commit's global route leaves an overflow
+Open: detailed routing. The global route of `68f918d` leaves an overflow
 of 30 with setup and hold nearly met (run 006); an earlier detailed route
 stopped at 466 violations after eight iterations, nearly all in the junction
 east of `u_delay` where the tone channel and both survivor channels meet
