@@ -87,8 +87,20 @@ The two endpoints left at the slow corner are in the FEQ adder tree
 (``u_rx_feq.tones_c[7]`` to ``part_sum[80]``, -0.005 ns) and on the survivor
 write data (``u_rx_survivor.stream_step[0]`` to ``u_surv3.wdata_q[41]``,
 -0.002 ns). The registered bank select removed the trace paths that had
-failed by 0.963 ns. Detailed routing of this database was started and had
-not finished when this record was written.
+failed by 0.963 ns.
+
+Detailed routing of this database was stopped by hand after iteration 3, at
+the end of the working session, with the count falling faster than in run
+004 (1,773 after the same iteration there):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24739.
+   [INFO DRT-0199]   Number of violations = 13165.
+   [INFO DRT-0199]   Number of violations = 12495.
+   [INFO DRT-0199]   Number of violations = 1096.
+
+Whether it converges is still open.
 
 .. image:: images/006_place.png
    :width: 600
