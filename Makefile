@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS    := yosys
 
-.PHONY: synth floorplan grid place cts route final ci-flow check-floorplan check-flow check-sram-inputs check-free-sinks signoff-early clean-flow \
+.PHONY: synth floorplan grid place cts route closure final ci-flow check-floorplan check-flow check-sram-inputs check-free-sinks signoff-early clean-flow \
         ci ci-model ci-function
 
 # ----------------------------------------------------------------------------
@@ -37,6 +37,7 @@ GRID_INPUTS      := flow/grid.tcl $(COMMON_INPUTS)
 PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 CTS_INPUTS       := flow/cts.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 ROUTE_INPUTS     := flow/route.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+CLOSURE_INPUTS   := flow/closure.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
                     constraints/func.sdc constraints/shift.sdc
 
@@ -46,7 +47,8 @@ GRID_KEY      := $(call digest,$(GRID_INPUTS),$(FLOORPLAN_KEY))
 PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
 CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 ROUTE_KEY     := $(call digest,$(ROUTE_INPUTS),$(CTS_KEY))
-FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(ROUTE_KEY))
+CLOSURE_KEY   := $(call digest,$(CLOSURE_INPUTS),$(ROUTE_KEY))
+FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(CLOSURE_KEY))
 
 SYNTH_STAMP     := $(FLOW)/synth/stamp-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(FLOW)/floorplan/stamp-$(FLOORPLAN_KEY)
@@ -54,6 +56,7 @@ GRID_STAMP      := $(FLOW)/grid/stamp-$(GRID_KEY)
 PLACE_STAMP     := $(FLOW)/place/stamp-$(PLACE_KEY)
 CTS_STAMP       := $(FLOW)/cts/stamp-$(CTS_KEY)
 ROUTE_STAMP     := $(FLOW)/route/stamp-$(ROUTE_KEY)
+CLOSURE_STAMP   := $(FLOW)/closure/stamp-$(CLOSURE_KEY)
 FINAL_STAMP     := $(FLOW)/final/stamp-$(FINAL_KEY)
 
 # Stage $(1) runs command $(2) in a fresh folder, with its log and run time.
@@ -74,6 +77,7 @@ grid: $(GRID_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
+closure: $(CLOSURE_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -113,8 +117,15 @@ KIT_LEFS := $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $$FLOW_HOME/pla
 KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
             $(foreach size,$(SRAMS),$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
 
-$(FINAL_STAMP): $(ROUTE_STAMP)
-	$(call run_stage,final,INPUT_DB=$(FLOW)/route/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
+# The last timing and routing repairs, on extracted parasitics and the
+# route stage's remaining router markers
+$(CLOSURE_STAMP): $(ROUTE_STAMP)
+	$(call run_stage,closure,INPUT_DB=$(FLOW)/route/crediton_tcm.odb ROUTE_DRC=$(FLOW)/route/reports/route_drc.rpt $(OPENROAD) flow/closure.tcl)
+	@cat $(FLOW)/closure/reports/timing_func.txt
+	touch $@
+
+$(FINAL_STAMP): $(CLOSURE_STAMP)
+	$(call run_stage,final,INPUT_DB=$(FLOW)/closure/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
 	klayout -zz -r flow/stream.py \
 	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
 	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
@@ -211,3 +222,32 @@ check-scan: $(NETLIST)
 
 check-xprop: $(NETLIST)
 	checks/xprop.sh --netlist $(NETLIST) --work $(CHECKS)/xprop
+
+include checks/layout.mk checks/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The flow to GDS and the hand-off views, the sign-off command, and the
+# project's own checks on the final layout and netlist. Every step runs, and
+# the target fails when any one of them failed.
+FINAL_NETLIST  := $(FLOW)/final/crediton_tcm.v
+SIGNOFF_OUT    := build/signoff/crediton_tcm
+SIGNOFF_STEPS  := signoff-run check-floorplan check-free-sinks check-sram-inputs check-clock-tree \
+                  check-sram-hold check-tm2 check-tm2-cases check-scan check-xprop
+
+.PHONY: signoff signoff-run
+
+signoff-run: $(FINAL_STAMP)
+	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT)
+
+signoff: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

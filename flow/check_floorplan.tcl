@@ -64,7 +64,7 @@ verdict utilization $problems
 # Macros: orientation, facing, places
 # ----------------------------------------------------------------------------
 set pin_edges {
-    u_rxmap north  u_delay south  u_feq north  u_txmap north
+    u_rxmap south  u_delay north  u_feq north  u_txmap north
     u_surv0 north  u_surv1 south  u_surv2 north  u_surv3 south
 }
 set problems {}
@@ -95,7 +95,7 @@ proc gap {lower upper} { microns [expr {[$upper yMin] - [$lower yMax]}] }
 
 # channel widths, within a row
 foreach {lower upper width} [list u_surv0 u_surv1 $survivor_channel u_surv2 u_surv3 $survivor_channel \
-                                  u_rxmap u_delay $tone_channel] {
+                                  u_delay u_rxmap $tone_channel] {
     set measured [gap [box_of $macros $lower] [box_of $macros $upper]]
     if {$measured < $width - 0.01 || $measured > $width + $row_height} {
         lappend problems [format "channel %s to %s is %.2f um, not %.1f" $lower $upper $measured $width]
@@ -113,8 +113,8 @@ set east_gap [microns [expr {[$core xMax] - [[box_of $macros u_surv0] xMax]}]]
 if {$east_gap > $survivor_east_gap + $site_width} { lappend problems "survivor column is $east_gap um from the east core edge" }
 
 # tone maps and FEQ row
-if {[[box_of $macros u_rxmap] xMin] != [$core xMin] || [[box_of $macros u_rxmap] yMin] != [$core yMin]} {
-    lappend problems "u_rxmap is not at the south-west corner"
+if {[[box_of $macros u_delay] xMin] != [$core xMin] || [[box_of $macros u_delay] yMin] != [$core yMin]} {
+    lappend problems "u_delay is not at the south-west corner"
 }
 set strip [microns [expr {[$core yMax] - [[box_of $macros u_feq] yMax]}]]
 if {$strip > $north_strip || $strip < $north_strip - $row_height} {

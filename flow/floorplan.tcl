@@ -118,9 +118,13 @@ set placement [list \
     u_surv2 $survivor_x $surv2_y MX \
     u_surv3 $survivor_x $surv3_y R0]
 
-lassign [macro_size $block [dict get $macro_sites u_rxmap]] rxmap_width rxmap_height
-lappend placement u_rxmap 0.0 0.0 MX
-lappend placement u_delay 0.0 [expr {$rxmap_height + $tone_channel}] R0
+# u_delay lies below u_rxmap. The wider u_delay first sat above it, where
+# the passage beside its east end was only 162 um at the mouth of the upper
+# survivor channel, and the detailed router stalled at about 400 markers in
+# that corner.
+lassign [macro_size $block [dict get $macro_sites u_delay]] delay_width delay_height
+lappend placement u_delay 0.0 0.0 MX
+lappend placement u_rxmap 0.0 [expr {$delay_height + $tone_channel}] R0
 
 lassign [macro_size $block [dict get $macro_sites u_feq]] feq_width feq_height
 lassign [macro_size $block [dict get $macro_sites u_txmap]] txmap_width txmap_height

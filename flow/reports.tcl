@@ -323,3 +323,20 @@ proc remove_buffer_chains {block} {
     puts "buffer chains: [llength $removed] of [llength $chained] rebuffer cells removed"
     return [llength $removed]
 }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+proc routing_model {} {
+    global routing_layer_min routing_layer_max layer_adjustment
+    set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
+    foreach {layer adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+proc route_details {dir} {
+    global route_end_iteration
+    detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter $route_end_iteration \
+        -drc_report_iter_step 4 -verbose 1
+}

@@ -17,10 +17,7 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # More overflow than the limit stops the stage, because the detailed router
 # would then chase it for hours.
-set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_model
 pin_access
 utl::redirectFileBegin $stage_dir/reports/global_route.txt
 global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
@@ -86,12 +83,7 @@ global_connect
 # The globally routed database is kept, because a detailed route that does
 # not converge is stopped by hand and leaves nothing else behind.
 write_db $stage_dir/${design_name}_global_route.odb
-detailed_route \
-    -output_drc $stage_dir/reports/route_drc.rpt \
-    -output_maze $stage_dir/maze.log \
-    -droute_end_iter $route_end_iteration \
-    -drc_report_iter_step 5 \
-    -verbose 1
+route_details $stage_dir/reports
 
 # Each antenna round reruns the router's first passes, so it is taken only
 # while violations remain.
@@ -101,11 +93,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
     filler_placement $fill_cells
     global_connect
-    detailed_route \
-        -output_drc $stage_dir/reports/route_drc.rpt \
-        -output_maze $stage_dir/maze.log \
-        -droute_end_iter $route_end_iteration \
-        -verbose 1
+    route_details $stage_dir/reports
 }
 check_antennas -report_file $stage_dir/reports/antenna.txt
 check_placement -verbose

@@ -86,9 +86,9 @@ set pin_length            0.80
 set halo_pin_edge         6.0
 set halo_other_edge       10.0
 
-# Survivor channels are 80 um, not the first estimate of 65, because the
-# wider channel cut the global-route overflow at their mouths by 40 %.
-set survivor_channel      80.0
+# Survivor channels are 96 um. At 65 um the global route overflowed at their
+# mouths, and at 80 um the detailed router stalled at the upper mouth.
+set survivor_channel      96.0
 set survivor_east_gap     40.0
 set tone_channel          80.0
 # The north strip is 270 um, not the first estimate of 190, because at 190
@@ -154,9 +154,17 @@ set hold_delay_cells      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlyg
 set route_congestion_iterations 10
 set route_overflow_limit  200
 set route_hold_margin     0.03
-set route_end_iteration   64
+# The router's later passes work only round its last markers and took ten
+# minutes each at a stalled corner, so it stops after twelve and the
+# closure stage reroutes the nets that are left.
+set route_end_iteration   12
 set antenna_cell          sg13g2_antennanp
 set antenna_ratio_margin  20
 set antenna_rounds        2
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules             $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Closure on the routed database
+# ----------------------------------------------------------------------------
+set closure_hold_margin   0.05

@@ -7,7 +7,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/crediton_tcm.v"
-odb   = "build/flow/place/crediton_tcm.odb"
+odb   = "build/flow/final/crediton_tcm.odb"
 gds   = "build/flow/final/crediton_tcm.gds"
 
 # ----------------------------------------------------------------------------

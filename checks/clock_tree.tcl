@@ -1,0 +1,147 @@
+# ============================================================================
+# clock_tree.tcl  clock insertion, skew and SRAM clock advance
+# ============================================================================
+# ADVANCE_LIMIT overrides the upper bound on the SRAM clock advance, to see
+# the check fail.
+set advance_limit [expr {[info exists ::env(ADVANCE_LIMIT)] && $::env(ADVANCE_LIMIT) ne "" ? $::env(ADVANCE_LIMIT) : 0.65}]
+
+source checks/layout_load.tcl
+puts "parasitics     $parasitics"
+puts [format "advance limit  %.3f ns" $advance_limit]
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# The clock and its late arrival at a pin from the rising clock edge, read
+# from the timer's report. A pin that no clock reaches gives an empty list.
+proc clock_arrival {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 4 $pin
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split [string trim $text] \n] {
+        if {[regexp {^\((\S+) \^\) r [-0-9.]+:([-0-9.]+) f \S+$} $line -> clock arrival]} {
+            set found [list $clock $arrival]
+        } elseif {![regexp {^(\(\S+ [v^]\) )?r \S+ f \S+$} $line]} {
+            error "clock_tree: [get_full_name $pin]: arrival line not understood: $line"
+        }
+    }
+    return $found
+}
+
+set macros [lmap cell [get_cells *.u_macro] { expr {[get_property $cell ref_name] in $sram_masters ? $cell : [continue]} }]
+set sram_pins [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"]
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] -filter "lib_pin_name == CLK"]
+set sink_kind [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] { dict set sink_kind [get_full_name $pin] registers }
+foreach pin $gate_pins { dict set sink_kind [get_full_name $pin] gates }
+foreach pin $sram_pins { dict set sink_kind [get_full_name $pin] srams }
+
+set srams [lmap pin $sram_pins { get_full_name [get_cells -of_objects $pin] }]
+puts "srams          [llength $srams] instances"
+if {[llength $srams] != 8} { lappend failures "[llength $srams] SRAM clock pins found, 8 expected" }
+
+set unclocked {}
+set sink_pins [concat [all_registers -edge_triggered -clock_pins] $gate_pins]
+foreach corner {slow fast} {
+    foreach pin $sink_pins {
+        set name [get_full_name $pin]
+        set found [clock_arrival $pin $corner]
+        if {![llength $found]} {
+            lappend unclocked "$name ($corner)"
+            continue
+        }
+        lassign $found clock arrival
+        set arrivals($name,$corner) $arrival
+        lappend sinks($clock,$corner,[dict get $sink_kind $name]) $arrival
+    }
+}
+if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] clock arrivals missing, first [lindex $unclocked 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+puts "\ninsertion delay, late arrival, ns"
+puts [format "%-9s %-6s %-10s %6s %8s %8s %8s" clock corner sinks count min mean max]
+foreach clock {core_clk apb_clk} {
+    foreach corner {slow fast} {
+        foreach kind {registers gates srams} {
+            if {![info exists sinks($clock,$corner,$kind)]} {
+                puts [format "%-9s %-6s %-10s %6d" $clock $corner $kind 0]
+                continue
+            }
+            set values $sinks($clock,$corner,$kind)
+            puts [format "%-9s %-6s %-10s %6d %8.3f %8.3f %8.3f" $clock $corner $kind [llength $values] \
+                [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                [tcl::mathfunc::max {*}$values]]
+        }
+        if {![info exists sinks($clock,$corner,registers)]} {
+            lappend failures "$clock $corner: no register sinks"
+        }
+    }
+}
+
+puts "\nskew over the register sinks, ns"
+puts [format "%-9s %-6s %10s %12s" clock corner registers "with srams"]
+foreach clock {core_clk apb_clk} {
+    foreach corner {slow fast} {
+        if {![info exists sinks($clock,$corner,registers)]} continue
+        set values $sinks($clock,$corner,registers)
+        set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {[info exists sinks($clock,$corner,srams)]} { lappend values {*}$sinks($clock,$corner,srams) }
+        set with_srams [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        puts [format "%-9s %-6s %10.3f %12.3f" $clock $corner $skew $with_srams]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock advance
+# ----------------------------------------------------------------------------
+# The neighbours of a macro are the flops that launch into its inputs and
+# those that capture from its outputs, traced through combinational logic.
+puts "\nSRAM clock advance over the neighbouring flops, slow corner, ns"
+puts [format "%-16s %6s %8s %8s %8s %8s" macro flops clock first last advance]
+foreach pin $sram_pins {
+    set macro [get_cells -of_objects $pin]
+    set name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && lib_pin_name != A_CLK"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set ends [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]]
+    set neighbours {}
+    foreach cell_pin [get_pins -of_objects [get_cells -of_objects $ends]] {
+        set pin_name [get_full_name $cell_pin]
+        if {[dict exists $sink_kind $pin_name] && [dict get $sink_kind $pin_name] eq "registers"} {
+            lappend neighbours $pin_name
+        }
+    }
+    set neighbours [lsort -unique $neighbours]
+    set values [lmap neighbour $neighbours { expr {[info exists arrivals($neighbour,slow)] ? $arrivals($neighbour,slow) : [continue]} }]
+    if {![llength $values] || ![info exists arrivals([get_full_name $pin],slow)]} {
+        puts [format "%-16s %6d %8s" $name [llength $values] "none"]
+        lappend failures "$name: no clock arrival or no neighbouring flops"
+        continue
+    }
+    set tap $arrivals([get_full_name $pin],slow)
+    set first [tcl::mathfunc::min {*}$values]
+    set advance [expr {$first - $tap}]
+    puts [format "%-16s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $values] $tap $first \
+        [tcl::mathfunc::max {*}$values] $advance]
+    if {$advance < 0.0} {
+        lappend failures [format "%s: clocked %.3f ns after its first neighbour" $name [expr {-$advance}]]
+    } elseif {$advance > $advance_limit} {
+        lappend failures [format "%s: advance %.3f ns over the limit of %.3f ns" $name $advance $advance_limit]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+puts ""
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} {
+    puts "CLOCK TREE FAIL"
+    exit 1
+}
+puts "CLOCK TREE PASS"
