@@ -81,8 +81,18 @@ foreach inst [$block getInsts] {
 }
 puts "closure: $changed cells added or resized"
 
+# A net is globally routed again only once its pins change, so one sink of
+# each ripped net is disconnected and connected again. Their old guides would
+# otherwise keep the nets that the repair left across u_feq.
 dict for {name net} $ripped {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+            break
+        }
+    }
 }
 puts "closure: [dict size $ripped] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/reports/congestion.rpt
@@ -92,13 +102,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $stage_d
 # ----------------------------------------------------------------------------
 filler_placement $fill_cells
 global_connect
-route_details $stage_dir/reports
+route_details $stage_dir/reports $closure_end_iteration
 if {[check_antennas -report_file $stage_dir/reports/antenna_0.txt]} {
     remove_fillers
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
     filler_placement $fill_cells
     global_connect
-    route_details $stage_dir/reports
+    route_details $stage_dir/reports $closure_end_iteration
 }
 check_antennas -report_file $stage_dir/reports/antenna.txt
 check_placement -verbose

@@ -335,8 +335,7 @@ proc routing_model {} {
     }
 }
 
-proc route_details {dir} {
-    global route_end_iteration
-    detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter $route_end_iteration \
+proc route_details {dir iterations} {
+    detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter $iterations \
         -drc_report_iter_step 4 -verbose 1
 }

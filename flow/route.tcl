@@ -83,7 +83,7 @@ global_connect
 # The globally routed database is kept, because a detailed route that does
 # not converge is stopped by hand and leaves nothing else behind.
 write_db $stage_dir/${design_name}_global_route.odb
-route_details $stage_dir/reports
+route_details $stage_dir/reports $route_end_iteration
 
 # Each antenna round reruns the router's first passes, so it is taken only
 # while violations remain.
@@ -93,7 +93,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
     filler_placement $fill_cells
     global_connect
-    route_details $stage_dir/reports
+    route_details $stage_dir/reports $route_end_iteration
 }
 check_antennas -report_file $stage_dir/reports/antenna.txt
 check_placement -verbose

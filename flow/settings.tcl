@@ -168,3 +168,4 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 # Closure on the routed database
 # ----------------------------------------------------------------------------
 set closure_hold_margin   0.05
+set closure_end_iteration 8
