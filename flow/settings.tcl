@@ -167,5 +167,7 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 # Closure on the routed database
 # ----------------------------------------------------------------------------
+# The closure's router starts from a routed database, where its markers
+# stopped falling after the fifth pass in the route stage.
 set closure_hold_margin   0.05
-set closure_end_iteration 8
+set closure_end_iteration 5
