@@ -48,7 +48,12 @@ PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
 CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 ROUTE_KEY     := $(call digest,$(ROUTE_INPUTS),$(CTS_KEY))
 CLOSURE_KEY   := $(call digest,$(CLOSURE_INPUTS),$(ROUTE_KEY))
-FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(CLOSURE_KEY))
+
+# FINAL_FROM=route takes the final views from the routed database without
+# the closure stage, for a run that must reach the GDS sooner.
+FINAL_FROM    ?= closure
+FINAL_SOURCE  := $(if $(filter route,$(FINAL_FROM)),route,closure)
+FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(if $(filter route,$(FINAL_SOURCE)),$(ROUTE_KEY),$(CLOSURE_KEY)))
 
 SYNTH_STAMP     := $(FLOW)/synth/stamp-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(FLOW)/floorplan/stamp-$(FLOORPLAN_KEY)
@@ -124,8 +129,9 @@ $(CLOSURE_STAMP): $(ROUTE_STAMP)
 	@cat $(FLOW)/closure/reports/timing_func.txt
 	touch $@
 
-$(FINAL_STAMP): $(CLOSURE_STAMP)
-	$(call run_stage,final,INPUT_DB=$(FLOW)/closure/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
+$(FINAL_STAMP): $(FLOW)/$(FINAL_SOURCE)/stamp-$(if $(filter route,$(FINAL_SOURCE)),$(ROUTE_KEY),$(CLOSURE_KEY))
+	$(call run_stage,final,INPUT_DB=$(FLOW)/$(FINAL_SOURCE)/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
+	cp $(FLOW)/$(FINAL_SOURCE)/crediton_tcm.spef $(FLOW)/final/crediton_tcm.spef
 	klayout -zz -r flow/stream.py \
 	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
 	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
@@ -238,15 +244,20 @@ SIGNOFF_STEPS  := signoff-run check-floorplan check-free-sinks check-sram-inputs
 
 .PHONY: signoff signoff-run
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL_STAMP)
-	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff: $(FINAL_STAMP)
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views FINAL_FROM=$(FINAL_FROM)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST) FINAL_FROM=$(FINAL_FROM); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -10,7 +10,7 @@
 # database, for development only.
 VIEWS_DIR     ?= $(FLOW)/views
 VIEWS_DB      ?= $(FLOW)/final/crediton_tcm.odb
-VIEWS_SPEF    ?= $(FLOW)/closure/crediton_tcm.spef
+VIEWS_SPEF    ?= $(FLOW)/final/crediton_tcm.spef
 VIEWS_GDS     ?= $(FLOW)/final/crediton_tcm.gds
 VIEWS_NETLIST ?= $(FLOW)/final/crediton_tcm.v
 PARASITICS    ?=

@@ -1,8 +1,8 @@
 # ============================================================================
 # layout.mk  clock-tree and SRAM hold checks of the layout
 # ============================================================================
-INPUT_DB       ?= $(FLOW)/closure/crediton_tcm.odb
-SPEF           ?= $(FLOW)/closure/crediton_tcm.spef
+INPUT_DB       ?= $(FLOW)/final/crediton_tcm.odb
+SPEF           ?= $(FLOW)/final/crediton_tcm.spef
 LAYOUT_LOGS    ?= $(FLOW)/checks
 LAYOUT_TIMEOUT ?= 1800
 
