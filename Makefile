@@ -49,9 +49,10 @@ CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 ROUTE_KEY     := $(call digest,$(ROUTE_INPUTS),$(CTS_KEY))
 CLOSURE_KEY   := $(call digest,$(CLOSURE_INPUTS),$(ROUTE_KEY))
 
-# FINAL_FROM=route takes the final views from the routed database without
-# the closure stage, for a run that must reach the GDS sooner.
-FINAL_FROM    ?= closure
+# The final views come from the routed database until the closure stage
+# completes a run on it (it stops with RSZ-0074 in repair_timing).
+# FINAL_FROM=closure takes them from the closure stage.
+FINAL_FROM    ?= route
 FINAL_SOURCE  := $(if $(filter route,$(FINAL_FROM)),route,closure)
 FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(if $(filter route,$(FINAL_SOURCE)),$(ROUTE_KEY),$(CLOSURE_KEY)))
 

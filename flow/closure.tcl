@@ -17,6 +17,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
+# The stored guides of a routed database no longer reach every pin, which
+# stops the repair's estimates on changed nets (RSZ-0074), so the nets are
+# routed globally again first. Placement estimates would clash with the
+# SPEF (EST-0104).
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/before.spef

@@ -97,6 +97,8 @@ and reroutes the nets of the markers that remain.
 =============
 
 Detailed routing was not run to the end on any experiment, so the choice of
-e7 rests on the global route alone. The overflow varies strongly between
+e7 rests on the global route alone. Case e4 was routed in detail for seven
+iterations at 4 threads and stopped at 700 markers; run 008 compares it
+with e7. The overflow varies strongly between
 close floorplans (e6 and e7 differ only in the channel height), and the
 main build at 8 threads need not place exactly as the 4-thread experiment.

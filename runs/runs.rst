@@ -24,9 +24,20 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    004b  4b2b3d4   global route, repaired   -0.963    -18.99   +0.030  6 (GR)      n/a    n/a
    006   68f918d   placement (clean clone)  -0.069    -0.506   n/a     107         n/a    n/a
    006b  68f918d   global route, repaired   -0.005    -0.007   +0.021  30 (GR)     n/a    n/a
+   007   694a4cc   detailed route, stopped  -0.005    -0.007   +0.021  30 (GR)     392    n/a
+   008   3668139   GDS and sign-off         -4.915    -222     -0.016  18 (GR)     174    626,572
    ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
 the die is 1606.56 x 1285.20 um in every run so far. Run 004's timing is on
 global-route parasitics after repair, its hold figure is the fast corner's,
-and its DRC count is the detailed router's after iteration 8.
+and its DRC count is the detailed router's after iteration 8. Run 007's
+timing is run 006b's, since it routed the same database; its DRC count is
+the router's during iteration 9. Run 008's timing and hold are the sign-off
+command's (setup at the slow corner, hold at the fast corner, on its own
+extraction), its DRC count is the router's last, and its area is the
+standard-cell area after routing, diodes included.
+
+``runs/signoff.csv`` holds the main figures of run 008, written by the
+sign-off command (``make signoff SIGNOFF_FLAGS=--record``); it is not
+edited by hand.
