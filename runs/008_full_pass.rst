@@ -150,7 +150,14 @@ completed a run:
   routes for pin 'fanout5356/X' and net 'net5236'``;
 * with placement estimates for the changed nets, on ``EST-0104
   inconsistent parasitics state``;
-* after a fresh global route of every net, on the same ``RSZ-0074``.
+* after a fresh global route of every net, on the same ``RSZ-0074``;
+* in a trial copy without any global route in the session, on a
+  segmentation fault inside ``repairSetup`` at its first iteration.
+
+The net of ``RSZ-0074`` (``net5236``, driven by ``fanout5356``, eight
+sinks) lies just east of ``u_feq``, and its global route reaches only one
+of its pins, which points again at the nets that the route stage leaves
+across that macro.
 
 The final views of this run were therefore taken from the routed database
 with ``make final FINAL_FROM=route``, without the closure.
