@@ -108,3 +108,9 @@ max    = 587
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max    = 260
+
+# outline at RTL freeze: a 1.25:1 die at 52% starting utilization of the
+# frozen netlist (cells and macros over the core) is 2,067,000 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 2070000
