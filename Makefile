@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS    := yosys
 
-.PHONY: synth floorplan grid place cts route closure final ci-flow check-floorplan check-flow check-sram-inputs check-free-sinks signoff-early clean-flow \
+.PHONY: synth floorplan grid place cts groute droute eco final ci-flow check-floorplan check-flow check-sram-inputs check-free-sinks signoff-early clean-flow \
         ci ci-model ci-function
 
 # ----------------------------------------------------------------------------
@@ -34,10 +34,11 @@ COMMON_INPUTS    := flow/settings.tcl flow/load.tcl
 SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pin_order.tcl $(COMMON_INPUTS) constraints/func.sdc constraints/pin_order.cfg
 GRID_INPUTS      := flow/grid.tcl $(COMMON_INPUTS)
-PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 CTS_INPUTS       := flow/cts.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-ROUTE_INPUTS     := flow/route.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-CLOSURE_INPUTS   := flow/closure.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+GROUTE_INPUTS    := flow/groute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+DROUTE_INPUTS    := flow/droute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+ECO_INPUTS       := flow/eco.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
                     constraints/func.sdc constraints/shift.sdc
 
@@ -46,23 +47,24 @@ FLOORPLAN_KEY := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 GRID_KEY      := $(call digest,$(GRID_INPUTS),$(FLOORPLAN_KEY))
 PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
 CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
-ROUTE_KEY     := $(call digest,$(ROUTE_INPUTS),$(CTS_KEY))
-CLOSURE_KEY   := $(call digest,$(CLOSURE_INPUTS),$(ROUTE_KEY))
+GROUTE_KEY    := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY))
+DROUTE_KEY    := $(call digest,$(DROUTE_INPUTS),$(GROUTE_KEY))
+ECO_KEY       := $(call digest,$(ECO_INPUTS),$(DROUTE_KEY))
 
-# The final views come from the routed database until the closure stage
-# completes a run on it (it stops with RSZ-0074 in repair_timing).
-# FINAL_FROM=closure takes them from the closure stage.
-FINAL_FROM    ?= route
-FINAL_SOURCE  := $(if $(filter route,$(FINAL_FROM)),route,closure)
-FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(if $(filter route,$(FINAL_SOURCE)),$(ROUTE_KEY),$(CLOSURE_KEY)))
+# The final views come from the ECO stage. FINAL_FROM=droute takes them from
+# the routed database without it, to compare.
+FINAL_FROM    ?= eco
+FINAL_SOURCE  := $(if $(filter droute,$(FINAL_FROM)),droute,eco)
+FINAL_KEY     := $(call digest,$(FINAL_INPUTS),$(if $(filter droute,$(FINAL_SOURCE)),$(DROUTE_KEY),$(ECO_KEY)))
 
 SYNTH_STAMP     := $(FLOW)/synth/stamp-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(FLOW)/floorplan/stamp-$(FLOORPLAN_KEY)
 GRID_STAMP      := $(FLOW)/grid/stamp-$(GRID_KEY)
 PLACE_STAMP     := $(FLOW)/place/stamp-$(PLACE_KEY)
 CTS_STAMP       := $(FLOW)/cts/stamp-$(CTS_KEY)
-ROUTE_STAMP     := $(FLOW)/route/stamp-$(ROUTE_KEY)
-CLOSURE_STAMP   := $(FLOW)/closure/stamp-$(CLOSURE_KEY)
+GROUTE_STAMP    := $(FLOW)/groute/stamp-$(GROUTE_KEY)
+DROUTE_STAMP    := $(FLOW)/droute/stamp-$(DROUTE_KEY)
+ECO_STAMP       := $(FLOW)/eco/stamp-$(ECO_KEY)
 FINAL_STAMP     := $(FLOW)/final/stamp-$(FINAL_KEY)
 
 # Stage $(1) runs command $(2) in a fresh folder, with its log and run time.
@@ -82,8 +84,9 @@ floorplan: $(FLOORPLAN_STAMP)
 grid: $(GRID_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
-route: $(ROUTE_STAMP)
-closure: $(CLOSURE_STAMP)
+groute: $(GROUTE_STAMP)
+droute: $(DROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -110,9 +113,14 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	@cat $(FLOW)/cts/reports/timing_func.txt
 	touch $@
 
-$(ROUTE_STAMP): $(CTS_STAMP)
-	$(call run_stage,route,INPUT_DB=$(FLOW)/cts/crediton_tcm.odb $(OPENROAD) flow/route.tcl)
-	@cat $(FLOW)/route/reports/timing_func.txt
+$(GROUTE_STAMP): $(CTS_STAMP)
+	$(call run_stage,groute,INPUT_DB=$(FLOW)/cts/crediton_tcm.odb $(OPENROAD) flow/groute.tcl)
+	@cat $(FLOW)/groute/reports/timing_func.txt
+	touch $@
+
+$(DROUTE_STAMP): $(GROUTE_STAMP)
+	$(call run_stage,droute,INPUT_DB=$(FLOW)/groute/crediton_tcm.odb $(OPENROAD) flow/droute.tcl)
+	@cat $(FLOW)/droute/reports/timing_func.txt
 	touch $@
 
 # The GDS is streamed with absolute LEF paths, because KLayout reads a lyt's
@@ -123,14 +131,14 @@ KIT_LEFS := $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $$FLOW_HOME/pla
 KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
             $(foreach size,$(SRAMS),$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
 
-# The last timing and routing repairs, on extracted parasitics and the
-# route stage's remaining router markers
-$(CLOSURE_STAMP): $(ROUTE_STAMP)
-	$(call run_stage,closure,INPUT_DB=$(FLOW)/route/crediton_tcm.odb ROUTE_DRC=$(FLOW)/route/reports/route_drc.rpt $(OPENROAD) flow/closure.tcl)
-	@cat $(FLOW)/closure/reports/timing_func.txt
+# The last timing, electrical and antenna repairs, on extracted parasitics
+# of the routed database
+$(ECO_STAMP): $(DROUTE_STAMP)
+	$(call run_stage,eco,INPUT_DB=$(FLOW)/droute/crediton_tcm.odb INPUT_SPEF=$(FLOW)/droute/crediton_tcm.spef $(OPENROAD) flow/eco.tcl)
+	@cat $(FLOW)/eco/reports/timing_func.txt
 	touch $@
 
-$(FINAL_STAMP): $(FLOW)/$(FINAL_SOURCE)/stamp-$(if $(filter route,$(FINAL_SOURCE)),$(ROUTE_KEY),$(CLOSURE_KEY))
+$(FINAL_STAMP): $(FLOW)/$(FINAL_SOURCE)/stamp-$(if $(filter droute,$(FINAL_SOURCE)),$(DROUTE_KEY),$(ECO_KEY))
 	$(call run_stage,final,INPUT_DB=$(FLOW)/$(FINAL_SOURCE)/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
 	cp $(FLOW)/$(FINAL_SOURCE)/crediton_tcm.spef $(FLOW)/final/crediton_tcm.spef
 	klayout -zz -r flow/stream.py \

@@ -142,3 +142,79 @@ The table gives each finding with its severity, the fix and the cover.
        and answered with an error only if it is still set.
      - ``reset_core`` (accesses during the reset and in the first cycle after
        its release).
+
+3 Findings of the implementation review
+=======================================
+
+The routed layout, run records, scripts and layout picture of run 008 were
+read against the sign-off limits, and six findings were raised. Each is
+entered here with its fix in the flow and the run that shows it.
+
+.. list-table:: Implementation findings
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Overflow reached the detailed router. The route stage let up to 200
+       overflowing gcells through and checked only its first global route;
+       after the repair's incremental reroute 220 gcells overflowed, some
+       on Metal2 and Metal4 over ``u_feq``, whose abstract leaves gaps
+       between its Metal4 supply pins and obstructions that the global
+       router counted as capacity. Those nets gave 137 shorts and the
+       -4.9 ns paths.
+     - No global-route capacity over any macro on Metal1 to Metal4, except
+       a 10 um band along its pin edge (``routing_model``). The global
+       route stage ends with a fresh global route of every net after the
+       last netlist change, and fails on any overflow.
+     - Run 009, global route stage.
+   * - C2
+     - high
+     - No margin for detailed routing: repair on global-route parasitics ran
+       with no setup, slew or capacitance margin, and repair on extracted
+       parasitics never completed (``RSZ-0074``, ``EST-0104``, a fault in
+       ``repairSetup``).
+     - Repair at global route with a setup margin of 0.15 ns, a hold margin
+       of 0.06 ns, slew and capacitance margins of 20%, and a flow slew limit
+       of 1.0 ns. An ECO stage repairs on the routing stage's extraction and
+       reroutes only the touched nets; it reads the SPEF, since extracting
+       in the same session altered the wires (``DRT-1010``).
+     - Run 009, ECO stage.
+   * - C3
+     - high
+     - The core reset had no planned distribution: one flop released about
+       3,000 reset pins through a string of single-strength fanout
+       buffers, and 157 recovery checks missed by up to 1.25 ns.
+     - A planned tree built at placement (``reset_tree.tcl``): the sinks are
+       cut by recursive bisection into groups of at most eight, each group
+       gets a buffer at its centre, level by level. The RTL is unchanged.
+     - Run 009, recovery at every corner in the sign-off run.
+   * - C4
+     - medium
+     - The clock tree was not built for the routed layout: register skew
+       0.938 ns, 50 clock pins near ``u_feq`` at 252.6 ps, and the
+       ``u_txmap`` tap late, since the tap search traced neighbours through
+       one gate only.
+     - The tap search traces neighbours through any depth of logic, as the
+       check does; clock nets no longer detour over ``u_feq`` (C1).
+     - Run 009, ``check-clock-tree`` and the sign-off clock slew.
+   * - C5
+     - medium
+     - Placement bunched cells: at a density target of 0.60 and without
+       timing-driven placement, the upper survivor channel's west mouth ran
+       at 90 to 107% of its capacity.
+     - Density target 0.50 and timing-driven placement; judged on the
+       overflow of the first global route.
+     - Run 009, global route stage.
+   * - C6
+     - medium
+     - The route stage took 2 h 18 min, 93 min of it in two antenna rounds
+       that reran the router from thousands of markers.
+     - Diodes inserted on the global routes with a ratio margin of 40%, at
+       most one round after detailed routing, and the rest in the ECO stage.
+     - Run 009, stage run times.

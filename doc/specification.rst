@@ -700,13 +700,13 @@ it.
    ``u_delay``            south-west corner                               north
    ``u_rxmap``            above ``u_delay`` across the 80 um tone channel south
    ``u_surv0``            south-east, 40 um from the east core edge       north
-   ``u_surv1``            96 um above ``u_surv0``                         south
+   ``u_surv1``            112 um above ``u_surv0``                        south
    ``u_surv2``            on ``u_surv1``, back to back                    north
-   ``u_surv3``            96 um above ``u_surv2``                         south
+   ``u_surv3``            112 um above ``u_surv2``                        south
    =====================  ==============================================  ======
 
 The survivor banks form one column of two facing pairs, each pair around its
-own channel of 96 um that is open at both ends. The column is about 449 um
+own channel of 112 um that is open at both ends. The column is about 488 um
 tall. The channels were first sized at 65 um. At placement the global router
 found the lower channel's nets crossing the banks, where the macros leave no
 Metal4 capacity, and 80 um channels cut that overflow by 40%. With 80 um
@@ -714,7 +714,11 @@ channels and ``u_delay`` above ``u_rxmap``, the passage between the east end
 of ``u_delay`` and the column was 162 um wide at the west mouth of the upper
 channel, and the detailed router stalled at about 400 markers at the corner
 of ``u_surv2`` there. The wider ``u_delay`` now lies below ``u_rxmap``, which
-widens that passage to 342 um, and the channels are 96 um.
+widens that passage to 342 um, and the channels became 96 um. Once the
+global router was given no capacity over the macros and the last global
+route had to end without overflow (run 009), 96 um channels overflowed by 22
+at the upper channel's west mouth, where all nets into the channel run on
+the two horizontal layers, and the channels are now 112 um.
 
 Rows stop 6 um short of a macro's pin edge and a hard blockage keeps cells
 10 um from its other edges. The north strip of 270 um holds the FEQ datapath

@@ -1,8 +1,8 @@
 # ============================================================================
 # congestion.mk  global-route congestion map of the survivor column
 # ============================================================================
-ROUTED_DB      ?= $(FLOW)/route/crediton_tcm_global_route.odb
-CONGESTION_MAP ?= $(FLOW)/route/reports/congestion_map
+ROUTED_DB      ?= $(FLOW)/groute/crediton_tcm.odb
+CONGESTION_MAP ?= $(FLOW)/groute/reports/congestion_map
 MAP_REGION     ?=
 
 .PHONY: congestion-map

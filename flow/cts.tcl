@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max
 
 source flow/reports.tcl
+flow_limits
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -88,6 +89,9 @@ estimate_parasitics -placement
 # Each macro's clock pin is tapped from the net of its own clock's tree whose
 # slow arrival lies closest to its earliest neighbour less the advance, among
 # the nets within reach, and never later than that neighbour less a margin.
+# The neighbours are traced through any depth of logic, as the clock-tree
+# check traces them: with gates of one level only, u_txmap's tap in run 008
+# came 0.072 ns after a neighbour that the search had not seen.
 # Arrivals are read before the tap, and the report after repair shows them
 # with the tap's own load.
 proc tree_nets {root} {
@@ -115,7 +119,7 @@ set reach [ord::microns_to_dbu $sram_tap_reach]
 set taps {}
 dict for {name root} $sram_clock_net {
     set macro [$block findInst $name]
-    set neighbours [macro_neighbours $macro]
+    set neighbours [traced_neighbours $cells $macro]
     set arrivals [lmap inst $neighbours { pin_arrival $cells $inst CLK slow }]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set target [expr {$earliest - $sram_clock_advance}]
@@ -165,6 +169,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+flow_limits
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set cells [sta_cell_map]

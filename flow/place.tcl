@@ -7,8 +7,11 @@ set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 read_sdc constraints/func.sdc
 source $rc_script
+source flow/reports.tcl
+source flow/reset_tree.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+flow_limits
 
 # ----------------------------------------------------------------------------
 # Routing model
@@ -18,12 +21,20 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -density $place_density -routability_driven
+# Timing-driven, so that the nets of the worst paths are weighted and kept
+# short, and at a density that spreads the cells over the free area, which
+# they fill to about 40%, instead of packing the channel mouths.
+global_placement -density $place_density -routability_driven -timing_driven
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/scan_chains.tcl
+
+# ----------------------------------------------------------------------------
+# Core reset tree
+# ----------------------------------------------------------------------------
+build_reset_tree $block $reset_net $reset_tree_buffers 8 $stage_dir
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair
@@ -43,7 +54,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Sizing and buffering before the tree, so that the placed slack shows the
 # logic and not the weak drivers that synthesis picked for short wires.
 repair_timing -setup -skip_last_gasp
-source flow/reports.tcl
 if {[remove_buffer_chains $block]} {
     repair_timing -setup -skip_last_gasp
 }
@@ -100,9 +110,7 @@ save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/
 # Global routing here only measures congestion, and the database written
 # above stays the placed one. The capacity reductions are set only now,
 # because the placer would read them too and inflate every cell.
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_model
 utl::redirectFileBegin $stage_dir/reports/global_route.txt
 global_route -verbose -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $stage_dir/reports/congestion.rpt

@@ -233,6 +233,23 @@ proc macro_neighbours {macro} {
     lsort -unique $found
 }
 
+# The same neighbours traced through any depth of logic, as the clock-tree
+# check finds them: the registers that start paths into the macro's inputs
+# and those that end paths from its outputs. The SRAM taps are chosen
+# against these.
+proc traced_neighbours {cells macro} {
+    set cell [dict get $cells [$macro getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != A_CLK"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set ends [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]]
+    set found {}
+    foreach sta_cell [get_cells -of_objects $ends] {
+        set inst [sta::sta_to_db_inst $sta_cell]
+        if {$inst ne "NULL" && $inst ne $macro && [is_register $inst]} { lappend found $inst }
+    }
+    lsort -unique $found
+}
+
 # Worst hold slack over a set of pins at one corner, from the report.
 proc worst_hold_slack {pins corner} {
     sta::redirect_string_begin
@@ -327,12 +344,55 @@ proc remove_buffer_chains {block} {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Layers, capacity reductions, and no capacity over the macros on the
+# layers that they block. The SRAMs' abstracts block Metal1 and Metal3
+# whole, but Metal2 and Metal4 only in part: upright supply pins and
+# obstructions with gaps between them. The global router counted those gaps
+# as capacity, and nets that it sent across u_feq shorted to its Metal4
+# supply pins in detailed routing. A band along the pin edge stays open for
+# pin access.
 proc routing_model {} {
-    global routing_layer_min routing_layer_max layer_adjustment
+    global routing_layer_min routing_layer_max layer_adjustment macro_route_layers macro_pin_band
     set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [ord::dbu_to_microns [$box xMin]]
+        set y0 [ord::dbu_to_microns [$box yMin]]
+        set x1 [ord::dbu_to_microns [$box xMax]]
+        set y1 [ord::dbu_to_microns [$box yMax]]
+        set pin [[$inst findITerm A_CLK] getBBox]
+        if {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]} {
+            set y0 [expr {$y0 + $macro_pin_band}]
+        } else {
+            set y1 [expr {$y1 - $macro_pin_band}]
+        }
+        foreach layer $macro_route_layers {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+        }
+    }
+}
+
+# Limits of the flow's own, tighter than the kit's: data slew is held to
+# flow_max_transition at every corner, so that repair leaves margin for the
+# detours and coupling that detailed routing adds.
+proc flow_limits {} {
+    global flow_max_transition
+    set_max_transition $flow_max_transition [current_design]
+}
+
+# Global-route overflow from a global_route log: the total of the last
+# overflow table. A log without one fails.
+proc route_overflow {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $text]
+    if {![llength $totals]} { error "no overflow total in $file" }
+    return [lindex $totals end]
 }
 
 proc route_details {dir iterations} {

@@ -86,9 +86,13 @@ set pin_length            0.80
 set halo_pin_edge         6.0
 set halo_other_edge       10.0
 
-# Survivor channels are 96 um. At 65 um the global route overflowed at their
-# mouths, and at 80 um the detailed router stalled at the upper mouth.
-set survivor_channel      96.0
+# Survivor channels are 112 um. At 65 um the global route overflowed at their
+# mouths, and at 80 um the detailed router stalled at the upper mouth. At
+# 96 um, in a 4-thread trial of run 009, the last global route overflowed by
+# 22 along the upper channel's west mouth, where Metal3 and Metal5 carry
+# every net into the channel, and the channel's length ran at 80 to 100% of
+# its horizontal capacity.
+set survivor_channel      112.0
 set survivor_east_gap     40.0
 set tone_channel          80.0
 # The north strip is 270 um, not the first estimate of 190, because at 190
@@ -113,10 +117,24 @@ set sram_m5_offset        3.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density         0.60
+# After placement the standard cells fill about 40% of the area that the
+# macros and their keep-outs leave. At a density target of 0.60 the placer
+# packed the upper survivor channel's west mouth to 90 to 107% of its
+# routing capacity and left the north-east of the north strip empty.
+set place_density         0.50
 set scan_domains          {core_clk apb_clk}
 set scan_chains_per_domain 4
 set scan_band_height      20.0
+
+# The core reset is distributed by a planned tree (reset_tree.tcl), one
+# cell per level from the leaves up.
+set reset_net             rst_n
+set reset_tree_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# The flow's own data slew limit, under the kit's 2.5 ns at the slow
+# corner. At sign-off of the routed layout, gates that the repair had left
+# on nets detoured by routing reached 1.1 to 5.6 ns.
+set flow_max_transition   1.0
 
 # Capacity held back per layer in global routing. Metal2 keeps room for the
 # pin access of every cell, and Metal4 and Metal5 carry no cell pins. With
@@ -149,25 +167,42 @@ set hold_delay_cells      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlyg
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Global-route overflow let through to detailed routing. After the tree it
-# was 63 to 158, on a few nets round the west end of u_feq.
-set route_congestion_iterations 10
-set route_overflow_limit  200
-set route_hold_margin     0.03
-# The router's later passes work only round its last markers and took ten
-# minutes each at a stalled corner, so it stops after twelve and the
-# closure stage reroutes the nets that are left.
-set route_end_iteration   12
+# Layers that get no global-route capacity over the macros, and the band
+# along each macro's pin edge that keeps it for pin access, um
+set macro_route_layers    {Metal1 Metal2 Metal3 Metal4}
+set macro_pin_band        10.0
+
+# The global route that detailed routing starts from must end without
+# overflow.
+set route_congestion_iterations 50
+
+# Repair on global-route parasitics keeps margins for what detailed routing
+# adds: in run 008, repair with no margin left the routed layout with slew
+# and setup misses on every net that routing lengthened, and a hold margin
+# of 0.03 ns left -0.016 ns at the fast corner.
+set route_setup_margin    0.15
+set route_hold_margin     0.06
+set route_slew_margin     20
+set route_cap_margin      20
+
+# The router stops once clean, or after this many passes; the ECO stage
+# takes what is left.
+set route_end_iteration   24
 set antenna_cell          sg13g2_antennanp
-set antenna_ratio_margin  20
-set antenna_rounds        2
+# Diodes go in on the global routes with a wide margin, so that the detours
+# of detailed routing stay under the ratio, and at most one round follows
+# detailed routing. In run 008 two rounds after routing took 93 minutes.
+set antenna_ratio_margin  40
+set antenna_rounds        1
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules             $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
-# Closure on the routed database
+# ECO on the routed database
 # ----------------------------------------------------------------------------
-# The closure's router starts from a routed database, where its markers
-# stopped falling after the fifth pass in the route stage.
-set closure_hold_margin   0.05
-set closure_end_iteration 5
+# Repair on the flow's extraction of the routed layout, then detailed
+# routing of the touched nets only. The hold margin covers the step from
+# the flow's extraction to the sign-off's.
+set eco_setup_margin      0.05
+set eco_hold_margin       0.03
+set eco_end_iteration     12
