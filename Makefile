@@ -31,25 +31,30 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 digest = $(shell (cat $(1) && echo '$(2)') | sha1sum | cut -c1-16)
 
 COMMON_INPUTS    := flow/settings.tcl flow/load.tcl
-SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
+SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pin_order.tcl $(COMMON_INPUTS) constraints/func.sdc constraints/pin_order.cfg
 GRID_INPUTS      := flow/grid.tcl $(COMMON_INPUTS)
 PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 CTS_INPUTS       := flow/cts.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 GROUTE_INPUTS    := flow/groute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 DROUTE_INPUTS    := flow/droute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-ECO_INPUTS       := flow/eco.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+ECO_INPUTS       := flow/eco.tcl flow/eco_rounds.sh flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
                     constraints/func.sdc constraints/shift.sdc
 
-SYNTH_KEY     := $(call digest,$(SYNTH_INPUTS),METRIC_WIDTH=$(METRIC_WIDTH))
+# Synthesis reads only the top, files, include folders and defines of the
+# design description, so the testbench's entries there leave its key alone.
+SYNTH_DESIGN  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+                     print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines")}, sort_keys=True))' | sha1sum | cut -c1-16)
+SYNTH_KEY     := $(call digest,$(SYNTH_INPUTS),METRIC_WIDTH=$(METRIC_WIDTH) $(SYNTH_DESIGN))
 FLOORPLAN_KEY := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 GRID_KEY      := $(call digest,$(GRID_INPUTS),$(FLOORPLAN_KEY))
 PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
 CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 GROUTE_KEY    := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY))
 DROUTE_KEY    := $(call digest,$(DROUTE_INPUTS),$(GROUTE_KEY))
-ECO_KEY       := $(call digest,$(ECO_INPUTS),$(DROUTE_KEY))
+ECO_ROUNDS    ?= 2
+ECO_KEY       := $(call digest,$(ECO_INPUTS),$(DROUTE_KEY) ECO_ROUNDS=$(ECO_ROUNDS))
 
 # The final views come from the ECO stage. FINAL_FROM=droute takes them from
 # the routed database without it, to compare.
@@ -134,7 +139,8 @@ KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 # The last timing, electrical and antenna repairs, on extracted parasitics
 # of the routed database
 $(ECO_STAMP): $(DROUTE_STAMP)
-	$(call run_stage,eco,INPUT_DB=$(FLOW)/droute/crediton_tcm.odb INPUT_SPEF=$(FLOW)/droute/crediton_tcm.spef $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,ECO_ROUNDS=$(ECO_ROUNDS) INPUT_DB=$(FLOW)/droute/crediton_tcm.odb INPUT_SPEF=$(FLOW)/droute/crediton_tcm.spef \
+	    flow/eco_rounds.sh "$(OPENROAD)")
 	@cat $(FLOW)/eco/reports/timing_func.txt
 	touch $@
 

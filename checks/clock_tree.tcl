@@ -1,9 +1,10 @@
 # ============================================================================
 # clock_tree.tcl  clock insertion, skew and SRAM clock advance
 # ============================================================================
-# ADVANCE_LIMIT overrides the upper bound on the SRAM clock advance, to see
-# the check fail.
+# ADVANCE_LIMIT overrides the upper bound on the SRAM clock advance, and
+# SLEW_LIMIT the clock pin slew limit, to see the check fail.
 set advance_limit [expr {[info exists ::env(ADVANCE_LIMIT)] && $::env(ADVANCE_LIMIT) ne "" ? $::env(ADVANCE_LIMIT) : 0.65}]
+set slew_limit    [expr {[info exists ::env(SLEW_LIMIT)] && $::env(SLEW_LIMIT) ne "" ? $::env(SLEW_LIMIT) : 0.150}]
 
 source checks/layout_load.tcl
 puts "parasitics     $parasitics"
@@ -93,6 +94,35 @@ foreach clock {core_clk apb_clk} {
         if {[info exists sinks($clock,$corner,srams)]} { lappend values {*}$sinks($clock,$corner,srams) }
         set with_srams [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
         puts [format "%-9s %-6s %10.3f %12.3f" $clock $corner $skew $with_srams]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# The late slew stands for the slow corner and the early one for the fast
+# corner. The sign-off limit of 150 ps is set at the typical corner, which
+# lies between them, so a fast-corner slew over it fails here and the slow
+# figures are reported.
+puts [format "\nslew at the clock pins, ns, limit %.3f" $slew_limit]
+puts [format "%-6s %6s %8s %-12s %s" corner pins max "over limit" "worst pin"]
+set clock_sink_pins [concat $sink_pins $sram_pins]
+foreach {corner property} {slow slew_max fast slew_min} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $clock_sink_pins {
+        set slew [get_property $pin $property]
+        if {$slew eq ""} { error "clock_tree: no $property at [get_full_name $pin]" }
+        if {$slew > $slew_limit} { incr over }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "%-6s %6d %8.3f %-12d %s" $corner [llength $clock_sink_pins] $worst $over $worst_pin]
+    if {$corner eq "fast" && $over} {
+        lappend failures [format "%d clock pins over %.3f ns slew at the fast corner, worst %.3f at %s" $over $slew_limit $worst $worst_pin]
     }
 }
 

@@ -10,10 +10,10 @@ LAYOUT_TIMEOUT ?= 1800
 
 # PARASITICS=placement estimates wires on a database before routing in place
 # of the SPEF. ADVANCE_LIMIT overrides the bound on the SRAM clock advance,
-# to see the check fail. A run that ends without its pass line fails.
+# and SLEW_LIMIT the clock pin slew limit, to see the check fail. A run that ends without its pass line fails.
 check-clock-tree:
 	mkdir -p $(LAYOUT_LOGS)
-	INPUT_DB=$(INPUT_DB) SPEF=$(SPEF) PARASITICS=$(PARASITICS) ADVANCE_LIMIT=$(ADVANCE_LIMIT) \
+	INPUT_DB=$(INPUT_DB) SPEF=$(SPEF) PARASITICS=$(PARASITICS) ADVANCE_LIMIT=$(ADVANCE_LIMIT) SLEW_LIMIT=$(SLEW_LIMIT) \
 	    timeout $(LAYOUT_TIMEOUT) $(OPENROAD) checks/clock_tree.tcl 2>&1 | tee $(LAYOUT_LOGS)/clock_tree.log
 	grep -q '^CLOCK TREE PASS$$' $(LAYOUT_LOGS)/clock_tree.log
 

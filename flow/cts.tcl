@@ -28,6 +28,38 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their sinks
+# ----------------------------------------------------------------------------
+# The placer puts a clock gate between its enable logic and its flops, and
+# sees no macro between them. In run 009's first pass u_feq's load gate sat
+# south of u_feq with its 140 flops north of it, and the gated clock ran
+# round the macro's east end (0.25 pF, 1.57 ns of slew, the flops clocked
+# 1.8 ns late). Each gate moves to the median of its sinks, so that only its
+# enable, which timing repair can buffer, runs far.
+set moves [open $stage_dir/reports/clock_gates.txt w]
+puts $moves [format "%-52s %6s %9s" gate sinks "move, um"]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    lassign [$inst getLocation] x0 y0
+    $inst setLocation $x $y
+    puts $moves [format "%-52s %6d %9.1f" [$inst getName] [llength $xs] \
+        [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
+}
+close $moves
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # Every clock net drives at most the kit's fanout limit of 8, and leaves
@@ -131,6 +163,10 @@ dict for {name root} $sram_clock_net {
     # and place stand for the tap. Where no net within reach leads the
     # neighbours, the reach doubles, since a lead is required and a longer
     # clock wire to the macro is the lesser cost.
+    # A tap more than this ahead of the first neighbour fails the clock-tree
+    # check's bound of 0.65 ns, and one in that window wins over a nearer
+    # net outside it.
+    set max_advance 0.60
     set best ""
     set best_error 1e9
     foreach scale {1 2 4 8} {
@@ -142,7 +178,7 @@ dict for {name root} $sram_clock_net {
                 if {abs($x - $pin_x) + abs($y - $pin_y) > $scale * $reach} continue
                 set arrival [pin_arrival $cells $inst [[$iterm getMTerm] getName] slow]
                 if {$arrival > $earliest - $sram_tap_margin} continue
-                set error [expr {abs($arrival - $target)}]
+                set error [expr {abs($arrival - $target) + ($arrival < $earliest - $max_advance ? 10.0 : 0.0)}]
                 if {$error < $best_error} {
                     set best $net
                     set best_error $error
@@ -150,7 +186,7 @@ dict for {name root} $sram_clock_net {
                 }
             }
         }
-        if {$best ne ""} break
+        if {$best_error < 10.0} break
     }
     if {$best eq ""} { error "cts: no tree net leads the neighbours of $name" }
     [$macro findITerm A_CLK] connect $best

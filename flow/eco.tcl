@@ -1,8 +1,8 @@
 # ============================================================================
 # eco.tcl  repair on extracted parasitics, and routing of the touched nets
 # ============================================================================
-# The routed database is extracted, and the electrical, setup and hold
-# misses that detailed routing left are repaired on those parasitics. Only
+# The setup and hold misses and antenna violations that detailed routing
+# left are repaired on the extracted parasitics of the routed database. Only
 # cells that the repair adds or resizes may move; the nets on their pins
 # lose their wires and are routed again, and every other wire stays.
 set input_db $::env(INPUT_DB)
@@ -31,18 +31,38 @@ stage_timing_report $stage_dir/reports func
 file rename -force $stage_dir/reports/timing_func.txt $stage_dir/reports/timing_func_before.txt
 
 # ----------------------------------------------------------------------------
+# Anything to repair
+# ----------------------------------------------------------------------------
+# A round on a database without misses writes it through unchanged, so that
+# the last round costs no routing once the first has closed.
+set misses [expr {[sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -scene fast -max] < 0 ||
+                  [sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0}]
+set antennas [check_antennas -report_file $stage_dir/reports/antenna_before.txt]
+if {!$misses && !$antennas} {
+    puts "eco: no timing miss and no antenna violation, database unchanged"
+    write_db $stage_dir/$design_name.odb
+    file copy -force $::env(INPUT_SPEF) $stage_dir/$design_name.spef
+    file copy -force $stage_dir/reports/timing_func_before.txt $stage_dir/reports/timing_func.txt
+    stage_area_report $stage_dir/reports $block
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Nets that the repair changes are estimated on their global routes, which
-# the incremental session keeps; the others keep their extracted values.
+# Nets that the repair adds have no parasitics until they are routed, so
+# setup is repaired by sizing and pin swaps only, and hold by delay cells
+# beside their loads. No electrical repair runs here: the antenna diodes
+# count as loads, and in run 009's first pass the repair split reset tree
+# nets that drove eight buffers and a diode behind single-strength buffers,
+# which the reroute left at 2.8 ns of slew and -3.26 ns of recovery.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,swap"
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_delay_cells

@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_rounds.sh  ECO rounds on the routed database
+# ============================================================================
+# Each round is a session of its own, because extraction alters the wires
+# that a later detailed route in the same session would read.
+set -euo pipefail
+openroad_command=$1
+rounds=${ECO_ROUNDS:?}
+input_db=${INPUT_DB:?}
+input_spef=${INPUT_SPEF:?}
+
+for round in $(seq 1 "$rounds"); do
+    round_dir=$STAGE_DIR/round_$round
+    mkdir -p "$round_dir"
+    echo "eco: round $round"
+    STAGE_DIR=$round_dir INPUT_DB=$input_db INPUT_SPEF=$input_spef \
+        $openroad_command flow/eco.tcl > "$round_dir/eco.log" 2>&1 || { tail -30 "$round_dir/eco.log"; exit 1; }
+    grep '^eco:' "$round_dir/eco.log" || true
+    input_db=$round_dir/crediton_tcm.odb
+    input_spef=$round_dir/crediton_tcm.spef
+done
+
+cp "$input_db" "$input_spef" "$STAGE_DIR/"
+cp -r "$round_dir/reports" "$STAGE_DIR/reports"
