@@ -419,6 +419,21 @@ layouts are those of the Crediton-TCM Specification, section 2.2.
 An address outside the registers and these windows completes with
 ``apb_pslverr`` and has no effect.
 
+Each tone-map word holds one spare bit per tone, which both revisions store
+and return on a read. Their meaning in the two revisions is given below. The
+erasure rule is that of the Crediton-TCM Specification, section 13.
+
+.. table:: Tone-map spare bits
+
+   ===========  ====  ================  ====================================
+   Memory       Bit   Base revision     Tone-erasure revision
+   ===========  ====  ================  ====================================
+   ``u_rxmap``  15    ignored           1 erases tone ``2p`` of word ``p``
+   ``u_rxmap``  31    ignored           1 erases tone ``2p+1`` of word ``p``
+   ``u_txmap``  15    ignored           ignored
+   ``u_txmap``  31    ignored           ignored
+   ===========  ====  ================  ====================================
+
 6 Ordering
 ==========
 
@@ -450,7 +465,8 @@ below.
        still wait to be issued, and long before its IFFT transfer when
        framer words are late. The ``u_rxmap`` word is read six cycles after the
        pair's FFT transfer, and its loads travel with the pair. The branch
-       metrics and the re-slicer therefore use the same loads.
+       metrics and the re-slicer therefore use the same loads. In the
+       tone-erasure revision the erasure flags travel with the loads.
    * - Write to a ``u_feq`` word during reception
      - The two halves are written by two transfers, and each holds the
        coefficient of one tone. A pair read between them uses the new

@@ -68,9 +68,9 @@ data bit, so every symbol starts on a word.
 2.2 Memory words
 ----------------
 
-The tone maps hold one pair per word. The transmit map uses every field. The
-receive map uses the loads and the spare bits, and its gain fields are free
-for software.
+The tone maps hold one pair per word. The transmit map uses the loads and
+the gains. The receive map uses the loads, and its gain fields are free for
+software.
 
 .. table:: Tone-map word (``u_txmap``, ``u_rxmap``), word ``p``
 
@@ -85,7 +85,8 @@ for software.
    31       spare bit of tone ``2p+1``
    =======  ==================================
 
-The spare bit is reserved for tone erasure and is ignored by this revision.
+The base revision ignores the spare bits of both maps. In the tone-erasure
+revision the spare bit of a receive-map tone erases that tone (section 13).
 
 .. table:: FEQ word (``u_feq``), word ``p``, signed coefficients
 
@@ -358,7 +359,9 @@ cosets, chosen by ``u3``. With ``a = 2 u1`` and
    m[k]   = min( min(s0, s1), M )
 
 ``m[0]`` to ``m[7]`` are the branch metrics and ``choice`` is the subset
-choice bit of subset ``k`` (its decoded ``u3``).
+choice bit of subset ``k`` (its decoded ``u3``). In the tone-erasure
+revision the distances of an erased tone are replaced before these sums
+(section 13).
 
 5.4 Add-compare-select
 ----------------------
@@ -691,19 +694,18 @@ it.
 
 .. table:: Macro placement
 
-   =====================  ==============================================  ======
-   Macro                  Place                                           Pins
-   =====================  ==============================================  ======
-   ``u_feq``              west end of the row 270 um below the north      north
-                          core edge
-   ``u_txmap``            east end of the same row                        north
-   ``u_delay``            south-west corner                               north
-   ``u_rxmap``            above ``u_delay`` across the 80 um tone channel south
-   ``u_surv0``            south-east, 40 um from the east core edge       north
-   ``u_surv1``            112 um above ``u_surv0``                        south
-   ``u_surv2``            on ``u_surv1``, back to back                    north
-   ``u_surv3``            112 um above ``u_surv2``                        south
-   =====================  ==============================================  ======
+   ===========  ====================================================  =====
+   Macro        Place                                                 Pins
+   ===========  ====================================================  =====
+   ``u_feq``    west end of the row 270 um below the north core edge  north
+   ``u_txmap``  east end of the same row                              north
+   ``u_delay``  south-west corner                                     north
+   ``u_rxmap``  above ``u_delay`` across the 80 um tone channel       south
+   ``u_surv0``  south-east, 40 um from the east core edge             north
+   ``u_surv1``  112 um above ``u_surv0``                              south
+   ``u_surv2``  on ``u_surv1``, back to back                          north
+   ``u_surv3``  112 um above ``u_surv2``                              south
+   ===========  ====================================================  =====
 
 The survivor banks form one column of two facing pairs, each pair around its
 own channel of 112 um that is open at both ends. The column is about 488 um
@@ -774,3 +776,95 @@ the TopMetal2 strap ends at the east and west die edges, where the chip's ring
 connects. The TopMetal2 straps of the two nets stand 35 um apart, above the
 5 um that lines wider than 5 um must keep. The static drop on each rail must
 stay within 3% at the workload's power.
+
+13 Tone-erasure revision
+========================
+
+13.1 Erasure rule
+-----------------
+
+The tone-erasure revision differs from the base revision only in the BMU. In
+the receive map, bit 15 of word ``p`` erases tone ``2p`` and bit 31 erases tone
+``2p+1``. The base revision ignores both bits, and the spare bits of the
+transmit map are unused in both revisions.
+
+For an erased tone, each 2D subset distance ``d[c]`` of section 5.3 is
+replaced by 0 before the 4D sums, except in a coset that the tone's effective
+load leaves empty, which keeps ``d = M``. The only empty cosets are ``c = 2``
+and ``c = 3`` of a tone with effective load 1. The sums, the choice bits, the
+saturation at ``M`` and everything after the BMU follow sections 5.3 to 5.6
+unchanged. Keeping ``M`` in the empty cosets keeps the one-bit rules of
+section 3.2 in force, so an erased one-bit tone cannot change the decoded
+coset of its partner.
+
+Erasure changes nothing else. The effective loads, ``RX_MAP_INVALID``, the
+bins written to the delay buffer and the layout of the side data are those
+of the base revision. The re-slicer treats an erased tone like any other, so
+its label bits above the coset are still sliced from its own bins.
+
+13.2 Metrics of a pair with erased tones
+----------------------------------------
+
+With ``a``, ``b``, ``s0`` and ``s1`` as in section 5.3, the rule gives the
+branch metrics and choice bits below.
+
+.. table:: Branch metrics of a pair with erased tones
+
+   ==========  ====================  ==========================  ==========================
+   Erased      Effective loads       ``m[k]``                    Choice bit of ``k``
+   ==========  ====================  ==========================  ==========================
+   ``2p``      ``x >= 2``            ``min(dw[b], dw[3-b], M)``  1 if ``dw[3-b] < dw[b]``
+   ``2p+1``    ``y >= 2``            ``min(dv[a], dv[3-a], M)``  1 if ``dv[3-a] < dv[a]``
+   both        ``x >= 2, y >= 2``    0                           0
+   both        ``x = 1, y >= 2``     0                           ``u1``
+   both        ``x >= 2, y = 1``     0                           ``u0 ^ u1 ^ u2``
+   both        ``x = 1, y = 1``      0 if ``u2 = u0``, else M    ``u1`` if ``u2 = u0``,
+                                                                 else 0
+   ==========  ====================  ==========================  ==========================
+
+``u0``, ``u1`` and ``u2`` are the bits of the subset ``k``. An erased tone of
+load 1 whose partner is not erased contributes 0 to one product and ``M`` to
+the other, so ``m[k]`` is the partner's distance in the product that the
+one-bit rule allows.
+
+With both tones of a pair erased, nothing decides ``u3``, and erasures in
+consecutive pairs can let a wrong path through the trellis at no cost. Data
+bits are therefore lost in such pairs even without noise. In the reference
+model, noiseless symbols with at most one erased tone in every second pair
+decode without error at every ``METRIC_WIDTH``.
+
+13.3 Flags in the BMU pipeline
+------------------------------
+
+The receive-map word of a pair is read at the BMU input (section 9) and
+captured with the pair's tones and loads. The two erasure flags of the word
+then move with the pair through the BMU register stages below, bit 0 for tone
+``2p`` and bit 1 for tone ``2p+1``, and are applied where the subset
+distances enter the 4D sums.
+
+.. table:: Erasure flags in the BMU stages
+
+   ==================  ====================================  ====================
+   Stage               Holds                                 Flags
+   ==================  ====================================  ====================
+   map                 tones, loads from the map word        ``map_erase``
+   axis error          axis errors, effective loads          ``error_erase``
+   subset distance     2D subset distances, effective loads  ``distance_erase``
+   branch metric       branch metrics, side data to the ACS  applied at the input
+   ==================  ====================================  ====================
+
+Each stage register is loaded only in a cycle in which the stage before it
+holds a pair, and the flag registers share the clock gate of their stage. A
+gap in the FFT stream or a cycle with ``fft_ready`` low therefore holds every
+flag with its own pair, and the flags of word ``p`` affect only the branch
+metrics of step ``p``. No flag is kept from one pair to the next, so the last
+pair of a symbol never affects the first pair of the next, and pairs 510 and
+511 are erased like any other pair. The flag registers have no reset, so that
+the change adds no loads to the reset tree. A core reset clears the stage
+valids, and every pair loads its own flags at each stage before its branch
+metrics use them.
+
+The flags come from the same read as the loads. A control-port write to the
+word of a pair that is being read gives that pair either the old loads and
+flags or the new ones, never a mix. The revision adds no cycle of latency and
+changes no port, register or memory layout.

@@ -62,6 +62,11 @@ def unpack_tone_map(words):
     return load_v, gain_v, load_w, gain_w
 
 
+def spare_bits(words):
+    words = np.asarray(words, dtype=np.int64)
+    return field(words, 15, 1), field(words, 31, 1)
+
+
 def pack_tone_map(load_v, gain_v, load_w, gain_w, spare_v=0, spare_w=0):
     word = np.asarray(load_v, dtype=np.int64) & 0xF
     word = word | ((np.asarray(gain_v, dtype=np.int64) & 0x7FF) << 4)
@@ -363,8 +368,10 @@ def saturation_limit(width):
     return ((1 << (width - 1)) - 1) // 3
 
 
-def distances_2d(z_i, z_q, k_i, k_q, load, width):
-    """Subset distances (..., 4) of one tone, indexed by the 2D coset."""
+def distances_2d(z_i, z_q, k_i, k_q, load, width, erased=0):
+    """Subset distances (..., 4) of one tone, indexed by the 2D coset.  An
+    erased tone has distance 0 in every coset that its load does not leave
+    empty."""
     limit = saturation_limit(width)
     x_lo, x_hi, y_lo, y_hi = axis_ranges(load)
     distances = []
@@ -376,6 +383,7 @@ def distances_2d(z_i, z_q, k_i, k_q, load, width):
         ex = np.minimum(np.abs(z_i - 16 * px), 63)
         ey = np.minimum(np.abs(z_q - 16 * py), 63)
         distance = np.minimum((ex * ex + ey * ey) >> (14 - width), limit)
+        distance = np.where(erased == 1, 0, distance)
         empty = class_is_empty(c1, x_lo, x_hi) | class_is_empty(c0, y_lo, y_hi)
         distances.append(np.where(empty, limit, distance))
     return np.stack(distances, axis=-1)
@@ -589,22 +597,24 @@ class Receive:
     """Everything the receive path produces for a batch of symbols."""
 
 
-def receive_branch_metrics(z, x, y, width):
+def receive_branch_metrics(z, x, y, width, erased_v=0, erased_w=0):
     tone_bins = bins(z)
-    dv = distances_2d(z[..., 0], z[..., 1], tone_bins[..., 0], tone_bins[..., 1], x, width)
-    dw = distances_2d(z[..., 2], z[..., 3], tone_bins[..., 2], tone_bins[..., 3], y, width)
+    dv = distances_2d(z[..., 0], z[..., 1], tone_bins[..., 0], tone_bins[..., 1], x, width, erased_v)
+    dw = distances_2d(z[..., 2], z[..., 3], tone_bins[..., 2], tone_bins[..., 3], y, width, erased_w)
     metrics, choices = metrics_4d(dv, dw, width)
     return tone_bins, metrics, choices
 
 
-def receive(fft_tones, rxmap_words, feq_coefficients, width=DEFAULT_WIDTH):
-    """fft_tones (symbols, 512, 4) as I, Q of both tones.  feq_coefficients (512, 4)."""
+def receive(fft_tones, rxmap_words, feq_coefficients, width=DEFAULT_WIDTH, tone_erasure=False):
+    """fft_tones (symbols, 512, 4) as I, Q of both tones.  feq_coefficients (512, 4).
+    tone_erasure selects the tone-erasure revision, which erases the tones
+    whose spare bit is set in the receive map.  The base revision ignores it."""
     fft_tones = np.asarray(fft_tones, dtype=np.int64)
     z = feq(fft_tones, np.broadcast_to(feq_coefficients, fft_tones.shape))
-    return decode_equalized(z, rxmap_words, width)
+    return decode_equalized(z, rxmap_words, width, tone_erasure)
 
 
-def decode_equalized(z, rxmap_words, width=DEFAULT_WIDTH):
+def decode_equalized(z, rxmap_words, width=DEFAULT_WIDTH, tone_erasure=False):
     """Receive path from the FEQ output z (symbols, 512, 4) on."""
     check_width(width)
     symbols = z.shape[0]
@@ -612,8 +622,9 @@ def decode_equalized(z, rxmap_words, width=DEFAULT_WIDTH):
     load_v, _, load_w, _ = unpack_tone_map(rxmap_words)
     x, y, replaced = effective_loads(load_v, load_w)
     plan = BitPlan(x, y)
+    erased_v, erased_w = spare_bits(rxmap_words) if tone_erasure else (0, 0)
 
-    tone_bins, metrics, choices = receive_branch_metrics(z, x, y, width)
+    tone_bins, metrics, choices = receive_branch_metrics(z, x, y, width, erased_v, erased_w)
     decisions, block_end_metrics = run_acs(metrics, width)
     starts = pass_start_states(block_end_metrics, width)
     subsets = traceback_passes(decisions, starts)
@@ -628,6 +639,7 @@ def decode_equalized(z, rxmap_words, width=DEFAULT_WIDTH):
     result.map_invalid = replaced
     result.z = z
     result.branch_metrics = metrics
+    result.choices = choices
     result.decisions = decisions
     result.subsets = subsets
     result.points = points
@@ -870,6 +882,79 @@ class SelfTest:
                         np.array_equal(decisions, shadow) and spread <= 3 * limit,
                         f"largest spread {spread}, 3M = {3 * limit}, 2^(W-1) = {1 << (width - 1)}")
 
+    def erasure(self, widths):
+        rng = np.random.default_rng(3)
+        load_v, load_w = random_tone_maps(rng, 8)
+        load_v[:, 5:BODY_PAIRS:9] = 1
+        load_w[:, 7:BODY_PAIRS:13] = 1
+        gains = np.full(load_v.shape, 256)
+        spare_v = (rng.random(load_v.shape) < 0.125).astype(np.int64)
+        spare_w = (rng.random(load_w.shape) < 0.125).astype(np.int64)
+        spare_v[:, 40:48] = 1
+        spare_w[:, 40:48] = 1
+        plain = pack_tone_map(load_v, gains, load_w, gains)
+        marked = pack_tone_map(load_v, gains, load_w, gains, spare_v, spare_w)
+        plan = BitPlan(*effective_loads(load_v, load_w)[:2])
+        bits = random_bits(rng, plan.total)
+        sent = transmit(bits, plain)
+
+        # Impulse noise of up to two grid units lands on the marked tones only
+        clean, coefficients = ideal_link(sent.tones)
+        hit = np.stack([spare_v, spare_v, spare_w, spare_w], axis=-1)
+        noisy = clean + hit * rng.integers(-128, 129, size=clean.shape)
+
+        width = DEFAULT_WIDTH
+        limit = saturation_limit(width)
+        base = receive(noisy, plain, coefficients, width)
+        ignored = receive(noisy, marked, coefficients, width)
+        self.report("base revision ignores the spare bits",
+                    np.array_equal(base.bits, ignored.bits)
+                    and np.array_equal(base.branch_metrics, ignored.branch_metrics))
+        unmarked = receive(noisy, plain, coefficients, width, tone_erasure=True)
+        self.report("erasure without spare bits equals the base",
+                    np.array_equal(base.bits, unmarked.bits)
+                    and np.array_equal(base.branch_metrics, unmarked.branch_metrics))
+
+        erased = receive(noisy, marked, coefficients, width, tone_erasure=True)
+        tone_bins = bins(erased.z)
+        dw = distances_2d(erased.z[..., 2], erased.z[..., 3], tone_bins[..., 2], tone_bins[..., 3], erased.y, width)
+        dv = distances_2d(erased.z[..., 0], erased.z[..., 1], tone_bins[..., 0], tone_bins[..., 1], erased.x, width)
+        one_bit_dv = np.broadcast_to(np.array([0, 0, limit, limit]), dv.shape)
+        first_only = (spare_v == 1) & (spare_w == 0) & (erased.x >= 2)
+        one_bit = (spare_v == 1) & (spare_w == 0) & (erased.x == 1)
+        both = (spare_v == 1) & (spare_w == 1) & (erased.x >= 2) & (erased.y >= 2)
+        alone, alone_choices = metrics_4d(np.zeros_like(dv), dw, width)
+        kept, kept_choices = metrics_4d(one_bit_dv, dw, width)
+        good = np.array_equal(erased.branch_metrics[first_only], alone[first_only])
+        good = good and np.array_equal(erased.choices[first_only], alone_choices[first_only])
+        self.report("erased first tone leaves the second tone's metrics", good,
+                    f"{int(first_only.sum())} pairs")
+        good = np.array_equal(erased.branch_metrics[one_bit], kept[one_bit])
+        good = good and np.array_equal(erased.choices[one_bit], kept_choices[one_bit])
+        self.report("erased one-bit tone keeps its empty cosets at M", good,
+                    f"{int(one_bit.sum())} pairs")
+        good = not erased.branch_metrics[both].any() and not erased.choices[both].any()
+        self.report("both tones erased give metrics and choices 0", good,
+                    f"{int(both.sum())} pairs")
+
+        base_errors = int((base.bits[:, :bits.shape[1]] != bits).sum())
+        erased_errors = int((erased.bits[:, :bits.shape[1]] != bits).sum())
+        self.report("erasing the hit tones lowers the bit errors", erased_errors < base_errors,
+                    f"{erased_errors} against {base_errors} errors")
+
+        # Noiseless decoding is exact only while erasures are sparse. With both
+        # tones of a pair erased nothing decides u3, and erasures in
+        # consecutive pairs let a wrong path through at no cost. The loopback
+        # therefore erases one tone in at most every second pair.
+        sparse = (np.arange(PAIRS) % 2 == 0) & (rng.random(load_v.shape) < 0.5)
+        first = rng.integers(0, 2, size=load_v.shape)
+        sparse_map = pack_tone_map(load_v, gains, load_w, gains, sparse & (first == 1), sparse & (first == 0))
+        for width in widths:
+            got = receive(clean, sparse_map, coefficients, width, tone_erasure=True)
+            errors = int((got.bits[:, :bits.shape[1]] != bits).sum())
+            self.report(f"loopback with sparse erasures, W = {width}", errors == 0,
+                        f"{int(sparse.sum())} erased tones, {errors} errors")
+
 
 def self_test():
     widths = range(MIN_WIDTH, MAX_WIDTH + 1)
@@ -880,6 +965,7 @@ def self_test():
     test.slicer()
     test.loopback(widths)
     test.modulo_acs(widths)
+    test.erasure(widths)
     print(f"{'FAILED' if test.failures else 'PASSED'}: {test.failures} failing checks")
     return 1 if test.failures else 0
 

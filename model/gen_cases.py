@@ -102,10 +102,10 @@ def place_symbol_end(load_v, load_w, pairs, offset, changeable):
     assert total % 32 == offset, "no load change places the symbol end"
 
 
-def software_map(rng, load_v, load_w):
+def software_map(rng, load_v, load_w, spare_v=0, spare_w=0):
     """Receive map with the same loads and gain fields that the datapath ignores."""
     junk = rng.integers(0, 2048, size=(2, model.PAIRS))
-    return model.pack_tone_map(load_v, junk[0], load_w, junk[1])
+    return model.pack_tone_map(load_v, junk[0], load_w, junk[1], spare_v, spare_w)
 
 
 # ============================================================================
@@ -119,6 +119,7 @@ class Case:
         self.symbols = symbols
         self.summary = summary
         self.corners = 0
+        self.tone_erasure = False
 
 
 def transmit_case(case, rng, txmap):
@@ -271,7 +272,44 @@ def maxdist_case(rng):
     return case
 
 
-CASES = [random_case, maxdist_case, loads_case, invalid_case, workload_case]
+def erasure_case(rng):
+    case = Case("erasure", 4, "Tone-erasure revision.  Random loads 1 to 12 with one-bit tones and a "
+                "(1,1) pair.  About one tone in sixteen is erased, and so are the first tone of pair 0, "
+                "the second tone of pair 510, both tones of pair 511, of the (1,1) pair and of pairs "
+                "200 to 205, and one-bit tones in both places.  The erased tones carry impulse noise "
+                "of 2 grid units rms and the others noise of 0.2")
+    case.tone_erasure = True
+    load_v = rng.integers(1, 13, size=model.PAIRS)
+    load_w = rng.integers(1, 13, size=model.PAIRS)
+    single = rng.choice(model.BODY_PAIRS, size=25, replace=False)
+    load_v[single[:12]] = 1
+    load_w[single[12:24]] = 1
+    load_v[single[24]], load_w[single[24]] = 1, 1
+    load_v[510], load_w[510] = 1, rng.integers(2, 13)
+    load_v[511], load_w[511] = rng.integers(2, 13), 1
+
+    erased = rng.random((model.PAIRS, 2)) < 1 / 16
+    erased[0, 0] = True
+    erased[510, 1] = True
+    erased[511] = True
+    erased[single[24]] = True
+    erased[200:206] = True
+    erased[single[:4], 0] = True
+    erased[single[12:16], 1] = True
+
+    loads = np.stack([load_v, load_w], axis=-1)
+    gains = fitting_gains(rng, loads, 200, 400)
+    spare = rng.integers(0, 2, size=loads.shape)
+    txmap = model.pack_tone_map(load_v, gains[:, 0], load_w, gains[:, 1], spare[:, 0], spare[:, 1])
+    transmit_case(case, rng, txmap)
+
+    impulse = gaussian_error(rng, case.sent.tones.shape[:-1] + (2,), 2.0) * erased
+    channel_case(case, rng, 0.2, gains, impulse)
+    case.rxmap = software_map(rng, load_v, load_w, erased[:, 0], erased[:, 1])
+    return case
+
+
+CASES = [random_case, maxdist_case, loads_case, invalid_case, workload_case, erasure_case]
 
 
 # ============================================================================
@@ -294,7 +332,11 @@ def symbol_words(bits, totals):
 
 
 def decode_case(case, width):
-    case.got = model.receive(case.fft_tones, case.rxmap, case.feq, width)
+    case.got = model.receive(case.fft_tones, case.rxmap, case.feq, width, case.tone_erasure)
+    if case.tone_erasure:
+        case.base = model.receive(case.fft_tones, case.rxmap, case.feq, width)
+        total = case.tx_bits.shape[1]
+        case.base_errors = int((case.base.bits[:, :total] != case.tx_bits).sum())
     points = case.got.points
     case.corners = int(model.is_corner(points[..., 0], points[..., 1], case.got.x).sum()
                        + model.is_corner(points[..., 2], points[..., 3], case.got.y).sum())
@@ -320,6 +362,9 @@ def write_case(case, folder):
     write_hex(os.path.join(folder, "feq.hex"), model.pack_feq(case.feq), 64)
     write_hex(os.path.join(folder, "tx_words.hex"), tx_words, 33)
     write_hex(os.path.join(folder, "rx_words.hex"), rx_words, 33)
+    if case.tone_erasure:
+        base_words = symbol_words(case.base.bits, case.base.plan.total)
+        write_hex(os.path.join(folder, "rx_words_base.hex"), base_words, 33)
 
     last_pair = np.arange(model.PAIRS) == model.PAIRS - 1
     ifft = [model.pack_tones(pair, 12) | (int(last) << 48)
@@ -368,6 +413,10 @@ width, so the files are generated again whenever the width changes.
 
    python3 model/gen_cases.py --out tests/cases --metric-width {width}
 
+The erasure case is for the tone-erasure revision (Crediton-TCM
+Specification, section 13), and the model decodes it with ``tone_erasure``
+set.  Every other case is for both revisions.
+
 2 Files
 =======
 
@@ -378,24 +427,26 @@ symbols of the case.
 
 .. table:: Files of a case
 
-   ====================  ==============  ====  ==========================================
-   File                  Lines           Bits  Content
-   ====================  ==============  ====  ==========================================
-   ``counts.hex``        4               32    ``S``, transmit words, receive words and
-                                               expected ``STATUS`` bits 3:0
-   ``txmap.hex``         512             32    transmit tone map, word ``p`` on line ``p``
-   ``rxmap.hex``         512             32    receive tone map
-   ``feq.hex``           512             64    FEQ coefficients
-   ``tx_words.hex``      transmit words  33    framer transmit words, bit 32 is
-                                               ``frm_tx_last``
-   ``ifft_pairs.hex``    512 per symbol  49    expected IFFT pairs, bit 48 is
-                                               ``ifft_last``
-   ``fft_pairs.hex``     512 per symbol  57    FFT input pairs, bit 56 is ``fft_last``
-   ``rx_words.hex``      receive words   33    expected framer receive words, bit 32 is
-                                               ``frm_rx_last``
-   ``rx_last_word.hex``  512 per symbol  16    receive word holding the last data bit of
-                                               each received pair
-   ====================  ==============  ====  ==========================================
+   ======================  ==============  ====  ==========================================
+   File                    Lines           Bits  Content
+   ======================  ==============  ====  ==========================================
+   ``counts.hex``          4               32    ``S``, transmit words, receive words and
+                                                 expected ``STATUS`` bits 3:0
+   ``txmap.hex``           512             32    transmit tone map, word ``p`` on line ``p``
+   ``rxmap.hex``           512             32    receive tone map
+   ``feq.hex``             512             64    FEQ coefficients
+   ``tx_words.hex``        transmit words  33    framer transmit words, bit 32 is
+                                                 ``frm_tx_last``
+   ``ifft_pairs.hex``      512 per symbol  49    expected IFFT pairs, bit 48 is
+                                                 ``ifft_last``
+   ``fft_pairs.hex``       512 per symbol  57    FFT input pairs, bit 56 is ``fft_last``
+   ``rx_words.hex``        receive words   33    expected framer receive words, bit 32 is
+                                                 ``frm_rx_last``
+   ``rx_last_word.hex``    512 per symbol  16    receive word holding the last data bit of
+                                                 each received pair
+   ``rx_words_base.hex``   receive words   33    erasure case only, the framer receive
+                                                 words of the base revision
+   ======================  ==============  ====  ==========================================
 
 The expected ``STATUS`` bits are the two map-invalid bits and the two
 last-error bits after the whole case, with the last flags driven as the files
@@ -410,7 +461,10 @@ coefficients are the inverse of that channel and of the tone's fine gain.  The e
 model's decode of the FFT input, not the transmitted data, so they keep any
 decoding errors.  The gain fields of the receive map are filled with random
 values, which the datapath ignores.  The spare bits of the transmit map are
-random in the random case, and those of the receive map are 0.
+random in the random and erasure cases.  Those of the receive map mark the
+erased tones in the erasure case and are 0 in the others.  The base revision
+ignores them, so for the erasure case it must give ``rx_words_base.hex``
+instead of ``rx_words.hex``, and every other file holds for both revisions.
 
 3 Cases
 =======
@@ -439,7 +493,11 @@ def write_readme(cases, folder, width):
         status = f"0x{case.status:x}"
         rows.append(f"   {case.name:<10}  {case.symbols:<5}  {case.tx_words:<8}  {case.rx_words:<8}"
                     f"  {status:<6}  {errors:<10}  {case.corners}")
-        descriptions.append(f"``{case.name}``\n   {case.summary}.\n")
+        summary = case.summary
+        if case.tone_erasure:
+            summary += (f".  The base revision decodes the same input with {case.base_errors} bit "
+                        f"errors, which ``rx_words_base.hex`` keeps")
+        descriptions.append(f"``{case.name}``\n   {summary}.\n")
     text = README.format(seed=SEED, width=width, rows="\n".join(rows),
                          descriptions="\n".join(descriptions).rstrip() + "\n")
     with open(os.path.join(folder, "README.rst"), "w") as out:
