@@ -1,32 +1,72 @@
 # ============================================================================
-# handoff.mk  hand-off views and the TopMetal2 spacing check
+# handoff.mk  hand-off views, their SDC check, TopMetal2 spacing
 # ============================================================================
-.PHONY: views check-tm2 check-tm2-cases
+.PHONY: views check-views-sdc check-tm2 check-tm2-cases
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # VIEWS_SPEF= with PARASITICS=placement builds the views of an unrouted
-# database, for development only.
-VIEWS_DIR     ?= $(FLOW)/views
-VIEWS_DB      ?= $(FLOW)/final/crediton_tcm.odb
-VIEWS_SPEF    ?= $(FLOW)/final/crediton_tcm.spef
-VIEWS_GDS     ?= $(FLOW)/final/crediton_tcm.gds
-VIEWS_NETLIST ?= $(FLOW)/final/crediton_tcm.v
-PARASITICS    ?=
+# database, for development only. The database needs its clock tree, because
+# the standalone SDCs take their arrivals from propagated clocks.
+VIEWS_DIR      ?= $(FLOW)/views
+VIEWS_DB       ?= $(FLOW)/final/crediton_tcm.odb
+VIEWS_SPEF     ?= $(FLOW)/final/crediton_tcm.spef
+VIEWS_GDS      ?= $(FLOW)/final/crediton_tcm.gds
+VIEWS_NETLIST  ?= $(FLOW)/final/crediton_tcm.v
+VIEWS_TIMEOUT  ?= 1800
+PARASITICS     ?=
+VIEWS_LOGS      = $(VIEWS_DIR)/logs
+VIEWS_MODES    := func shift
+VIEWS_CORNERS  := slow typ fast
+
+# The standalone SDC under test, and how far its slack may stray from the
+# original's, ns
+STANDALONE_SDC_DIR ?= $(VIEWS_DIR)
+SDC_TOLERANCE      ?= 0.001
+
+# One session of flow/views.tcl for $$mode and $$corner, in role $(1) with
+# the further settings $(2)
+views_session = log=$(VIEWS_LOGS)/$(1)_$${mode}_$${corner}.log; status=0; \
+    NUM_THREADS=$(NUM_THREADS) ROLE=$(1) MODE=$$mode CORNER=$$corner INPUT_DB=$(VIEWS_DB) \
+    SPEF=$(VIEWS_SPEF) PARASITICS=$(PARASITICS) OUTPUT_DIR=$(VIEWS_DIR) \
+    SLACK_FILE=$(VIEWS_LOGS)/slack_$(1)_$${mode}_$${corner}.txt $(2) \
+        timeout $(VIEWS_TIMEOUT) $(OPENROAD) flow/views.tcl > $$log 2>&1 || status=$$?; \
+    if [ $$status -eq 124 ]; then echo "views: $$log timed out after $(VIEWS_TIMEOUT) s"; fi; \
+    if [ $$status -ne 0 ]; then tail -20 $$log; exit 1; fi; \
+    grep '^views:' $$log
 
 views: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_GDS) $(VIEWS_NETLIST)
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
-	for corner in slow fast; do \
-	    NUM_THREADS=$(NUM_THREADS) CORNER=$$corner MODE=func INPUT_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) \
-	    PARASITICS=$(PARASITICS) OUTPUT_DIR=$(VIEWS_DIR) \
-	        $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 || \
-	        { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
-	    grep '^views:' $(VIEWS_DIR)/logs/views_$$corner.log; \
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_LOGS)
+	date +%s > $(VIEWS_LOGS)/start.txt
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    $(call views_session,views,ARRIVAL_FILE=$(VIEWS_LOGS)/arrival_$${mode}_$${corner}.txt); \
+	done; done
+	for mode in $(VIEWS_MODES); do \
+	    SDC=constraints/$$mode.sdc OUTPUT=$(VIEWS_DIR)/crediton_tcm_$$mode.sdc INPUT_DB=$(VIEWS_DB) \
+	    ARRIVALS="$(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_LOGS)/arrival_$${mode}_$(corner).txt)" \
+	        tclsh flow/standalone_sdc.tcl; \
 	done
-	cp $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_DIR)/
-	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS_DIR)/crediton_tcm_$$mode.sdc; done
-	ls -l $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/crediton_tcm.gds
+	cp $(VIEWS_NETLIST) $(VIEWS_DIR)/crediton_tcm.v
+	cp constraints/pin_order.cfg $(VIEWS_DIR)/crediton_tcm_pin_order.cfg
+	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS_DIR)/crediton_tcm_slow.spef)
+	$(if $(VIEWS_SPEF),for corner in typ fast; do ln -f $(VIEWS_DIR)/crediton_tcm_slow.spef $(VIEWS_DIR)/crediton_tcm_$$corner.spef; done)
+	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/timing
+	$(MAKE) --no-print-directory check-views-sdc
+	echo "$$(( $$(date +%s) - $$(cat $(VIEWS_LOGS)/start.txt) )) s" | tee $(VIEWS_LOGS)/runtime.txt
+
+# Each mode and corner timed again under the standalone SDC, against the
+# original's slack of every path group and port
+check-views-sdc:
+	failed=0; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    $(call views_session,check,SDC=$(STANDALONE_SDC_DIR)/crediton_tcm_$$mode.sdc); \
+	    tclsh checks/sdc_compare.tcl $(VIEWS_LOGS)/slack_views_$${mode}_$${corner}.txt \
+	        $(VIEWS_LOGS)/slack_check_$${mode}_$${corner}.txt $(SDC_TOLERANCE) || failed=$$((failed + 1)); \
+	done; done; \
+	echo "check-views-sdc: $$failed of $(words $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS))) comparisons failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # TopMetal2 spacing

@@ -11,12 +11,143 @@ Crediton-TCM Integration Notes
 
 Crediton-TCM is one flat hard block, ``crediton_tcm``, on IHP SG13G2. It holds
 the whole modem datapath of the transceiver and eight single-port SRAM macros,
-runs on two asynchronous clocks and is fed from the chip's supply ring at its
-east and west edges. The FFT and IFFT neighbour abuts its north edge on the
-west half, and the framer buses use the east half. The ports, transfer rules,
-registers and access ordering are given in the Crediton-TCM Interface.
+runs on two asynchronous clocks and is fed from the chip's supply at the
+TopMetal2 strap ends on its east and west edges. The FFT and IFFT neighbour
+abuts its north edge on the west half, and the framer buses use the east half.
+The ports, transfer rules, registers and access ordering are given in the
+Crediton-TCM Interface.
 
-2 Clocks
+Two revisions are delivered: the base revision and the tone-erasure revision
+(section 10). Everything below holds for both unless section 10 says
+otherwise. Figures measured on a layout are collected in section 11 and name
+the run that produced them.
+
+2 Hand-off views
+================
+
+2.1 Files
+---------
+
+``make views`` writes the views below into ``build/flow/views/`` from the
+final database, its SPEF, GDS and netlist. Every timing view is written in an
+OpenROAD session of its own, with the Liberty of one corner loaded, on the
+SPEF of the final layout.
+
+.. table:: Hand-off views
+
+   ===================================  =====================================================
+   File                                 Contents
+   ===================================  =====================================================
+   ``crediton_tcm.gds``                 layout, standard cells and SRAMs included
+   ``crediton_tcm.lef``                 abstract: outline, pins, supply pins, obstructions
+   ``crediton_tcm.v``                   final netlist without fill cells and supplies
+   ``crediton_tcm_slow.lib``            timing model, 1.08 V, 125 C
+   ``crediton_tcm_typ.lib``             timing model, 1.20 V, 25 C
+   ``crediton_tcm_fast.lib``            timing model, 1.32 V, -40 C (SRAMs -55 C)
+   ``crediton_tcm_slow.spef``           parasitics of the final layout
+   ``crediton_tcm_typ.spef``            the same file as ``crediton_tcm_slow.spef``
+   ``crediton_tcm_fast.spef``           the same file as ``crediton_tcm_slow.spef``
+   ``crediton_tcm_func.sdc``            functional-mode constraints, standalone
+   ``crediton_tcm_shift.sdc``           scan-shift constraints, standalone
+   ``crediton_tcm_pin_order.cfg``       pin order, a copy of ``constraints/pin_order.cfg``
+   ``timing/*_setup.rpt``               worst setup slack by path group and port group,
+                                        then the worst paths, for each mode and corner
+   ``timing/*_hold.rpt``                the same for hold
+   ``timing/*_clocks_*.txt``            clock insertion delay and skew at each corner
+   ===================================  =====================================================
+
+The fast corner pairs the cells' -40 C view with the SRAMs' -55 C view, the
+two that the PDK provides at 1.32 V.
+
+2.2 Timing models
+-----------------
+
+The Liberty models are extracted by ``write_timing_model`` in functional mode
+(``scan_en`` and ``test_mode`` low), so those two pins carry no arcs and shift
+mode has no model. Setup and hold constraints are scalars, and clock-to-output
+delays are tables over the output load.
+
+Two settings of the SDC are changed before the model is written. The driving
+cell is removed from ``core_clk`` and ``apb_clk``, because the model would
+otherwise count that driver into every arc. The clock-tree arcs
+(``min_clock_tree_path``, ``max_clock_tree_path``) therefore start at a sharp
+edge on the pin, and the chip's own clock driver is timed into the pin
+capacitance of the model. The 5% derates are set to 1, because
+``write_timing_model`` applies them to the clock-to-output arcs alone. Every
+arc of the model is therefore nominal, and the chip applies its own derates.
+Note that the setup and hold arcs then hold no margin for variation inside
+the block, which the block's own timing with the SDC's derates covers.
+
+2.3 Parasitics
+--------------
+
+The kit's extraction rules for OpenRCX hold a single model, with no minimum or
+maximum RC. The flow therefore extracts the final layout once, and the three
+SPEF files are one extraction under three names. The models and reports of
+section 2.1 use that extraction at every corner. The sign-off extracts each
+corner itself with minimum and maximum RC, so its slack differs from the
+reports here, most at the slow corner (section 11).
+
+2.4 Constraints
+---------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` count every port delay
+from the mean arrival of the port's clock at the block's registers. They take
+that reference from a procedure of the installed sign-off tool
+(``at_mean_arrival``), which chooses the register nearest the mean arrival at
+every corner. The standalone SDCs hold the same constraints with that
+reference written out as numbers, generated by ``flow/standalone_sdc.tcl``
+from the arrivals that the views sessions measure on the final database with
+propagated clocks. Each holds the early and late arrival of the chosen
+register at the three corners. An input delay adds the arrival and an output
+delay subtracts it, the late arrival on ``-max`` and the early one on
+``-min``, which is how OpenSTA applies a reference pin.
+
+A standalone SDC is read with the Tcl variable ``sdc_corner`` set to
+``slow``, ``typ`` or ``fast``, in a session that loads that corner alone. It
+stops with an error when ``sdc_corner`` is missing. The clocks are always
+propagated, so the SDC suits only the final database.
+
+``make views`` checks the standalone SDCs (``make check-views-sdc``). Each
+mode and corner is timed once with the original SDC and once with the
+standalone one, and the worst setup and hold slack of every path group and
+every port must agree within 1 ps. The check fails on a missing session, file
+or line it cannot read. It was seen to fail when the slow-corner late arrival
+of ``core_clk`` in the functional SDC was raised by 5 ps, with 189 ports
+outside the tolerance.
+
+3 Outline and pins
+==================
+
+The die is 1,606.56 x 1,285.20 um, a 1.25:1 rectangle with a core of
+1,582.56 x 1,262.52 um, and the LEF gives the same outline. The LEF obstructs
+every layer from Metal1 to TopMetal2 over the whole block except a strip of
+10.71 um along the south edge, which holds no shapes of the block.
+No channel over the block is kept for chip signals.
+
+Signal pins are 0.26 um wide and 0.80 um deep. Their groups are listed
+below, and the order within each group is given in the Crediton-TCM
+Interface, section 4, and in ``crediton_tcm_pin_order.cfg``. Pin centres are
+on the routing tracks, so the pitch varies by up to one track around its
+mean. The east and south edges carry no signal pins.
+
+.. table:: Signal pin groups
+
+   =====  ==========  ====  ======  ====================  ====================  ==========
+   Edge   Span        Pins  Layer   First pin, centre um  Last pin, centre um   Pitch, um
+   =====  ==========  ====  ======  ====================  ====================  ==========
+   north  0.03--0.47  110   Metal4  ``fft_data[0]``,      ``ifft_ready``,       6.4
+                                    x 51.36               x 751.68
+   north  0.53--0.97  70    Metal4  ``frm_tx_data[0]``,   ``frm_rx_ready``,     10.1
+                                    x 856.32              x 1,553.28
+   west   0.33--0.67  107   Metal3  ``apb_paddr[0]``,     ``scan_out[7]``,      4.1
+                                    y 858.90              y 426.30
+   =====  ==========  ====  ======  ====================  ====================  ==========
+
+Signals are routed on Metal1 to Metal5 inside the block. TopMetal1 and
+TopMetal2 carry its power grid.
+
+4 Clocks
 ========
 
 Both clocks enter on the west edge and drive clock trees built inside the
@@ -40,11 +171,46 @@ idle. The SDC bounds each crossing to one core period, counted without clock
 latency, and checks no hold between the clocks. The control port has been
 simulated at the periods above only.
 
-Clock gating inside the block uses ``sg13g2_slgcp_1`` cells, whose test
-enable is ``scan_en``. Timing uses a derate of 5% on cell and net delays for
-on-chip variation.
+The insertion delay from the clock pin to the registers, the skew over them
+and the clock pins' capacitance are given for each corner in section 11. The
+SRAM clock pins are clocked ahead of their neighbouring flops on purpose, to
+meet the SRAM input hold, and are listed apart there. Clock gating inside the
+block uses ``sg13g2_slgcp_1`` cells, whose test enable is ``scan_en``.
 
-3 Resets
+5 Port timing
+=============
+
+Each port's external delay is set by the SDC against the mean arrival of its
+clock at the block's registers, so the block's clock insertion delay is not
+charged to the neighbour. The budgets are listed below, with the time left
+inside the block after the external delay and the setup uncertainty.
+
+.. table:: Port budgets, functional mode
+
+   ====================  ============  ==============  =================
+   Interface             Clock         External, ns    Block, ns
+   ====================  ============  ==============  =================
+   FFT and IFFT buses    ``core_clk``  3.4 / 0.0       4.86
+   framer buses          ``core_clk``  4.3 / 0.0       3.96
+   control port          ``apb_clk``   9.0 / 0.0       10.4
+   scan, chains 0 to 3   ``core_clk``  4.255 / 0.0     4.005
+   scan, chains 4 to 7   ``apb_clk``   10.0 / 0.0      9.4
+   ====================  ============  ==============  =================
+
+In shift mode each port has 10 ns of the 40 ns period outside the block.
+The resets are bounded to 8.51 ns from the pin to their synchronizer. The
+minimum delays are zero, so hold is checked with no help from the neighbour.
+The inputs are driven by ``sg13g2_buf_4``, and the outputs are loaded with
+10 fF on the FFT and IFFT buses and 20 fF elsewhere (20 fF on every output in
+shift mode).
+
+Each output is driven by a flop, and data and ``last`` inputs go into a flop
+without logic. The valid, ready and APB inputs pass a few gates before their
+flops. A chip timed with the Liberty models needs no port delays of the block:
+the models' setup, hold and clock-to-output arcs hold the block's own insertion
+delay. The slack at the ports in the final layout is given in section 11.
+
+6 Resets
 ========
 
 The two resets are active low and can be asserted alone or together. Their
@@ -76,7 +242,7 @@ with the first pair or word of a symbol. The APB master is expected to be
 reset with ``apb_rst_n``. While ``test_mode`` is high both synchronizers are
 bypassed and the reset pins act directly.
 
-4 Test mode and scan
+7 Test mode and scan
 ====================
 
 The SDC has two modes, listed below. A capture cycle with ``test_mode`` high
@@ -92,101 +258,23 @@ has no constraint set of its own.
    =========  ===========  =============  ============  ===========
 
 Every flop of the block is a scan flop. Eight chains run from ``scan_in[n]``
-to ``scan_out[n]``, four in each clock domain, and no chain crosses a domain,
-so no lockup latch is needed. The chains are stitched by placed location,
-balanced in length within each domain and never end on the first stage of a
-synchronizer. Their lengths in the current placement are listed below.
+to ``scan_out[n]``, chains 0 to 3 on ``core_clk`` and chains 4 to 7 on
+``apb_clk``. No chain crosses a domain, so no lockup latch is needed. The
+chains are stitched by placed location, balanced in length within each
+domain and never end on the first stage of a synchronizer. Their lengths are
+given in section 11. In shift the clock gates are held open by ``scan_en``,
+and the SRAM enables are held low to keep the macros idle. The macros' BIST
+ports are tied inactive inside the block, and the arrays can be tested
+through the control port, which writes and reads each word.
 
-.. table:: Scan chains
-
-   ========  ============  =================================
-   Chains    Clock         Flops, current placement
-   ========  ============  =================================
-   0 to 3    ``core_clk``  922 each
-   4 to 7    ``apb_clk``   24, 22, 22 and 23
-   ========  ============  =================================
-
-In shift the clock gates are held open by ``scan_en``, and the SRAM enables
-are held low to keep the macros idle. The macros' BIST ports are tied
-inactive inside the block, and the arrays can be tested through the control
-port, which writes and reads each word.
-
-5 Physical views
-================
-
-5.1 Outline, pins and layers
-----------------------------
-
-The die is a 1.25:1 rectangle sized for 52% utilization. At the floorplan
-stage of the current flow it measures 1,606.56 x 1,285.20 um, with a core of
-1,582.56 x 1,262.52 um. The LEF of the routed block will give the final
-outline.
-
-Signal pins are 0.26 um wide and 0.80 um long. Their spans and layers are
-listed below, and their order is given in the Crediton-TCM Interface,
-section 4. The pitch follows from the current outline.
-
-.. table:: Signal pin groups
-
-   ======  ============  ======  ==========  ============
-   Edge    Span          Pins    Layer       Pitch, um
-   ======  ============  ======  ==========  ============
-   north   0.03 to 0.47  110     Metal4      6.4
-   north   0.53 to 0.97  70      Metal4      10.1
-   west    0.33 to 0.67  107     Metal3      4.1
-   ======  ============  ======  ==========  ============
-
-Signals are routed on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the
-block's power grid, and no channel over the block is kept for chip signals.
-
-5.2 Hand-off views
-------------------
-
-The views and their state at the time of writing are listed below. The
-Makefile runs the flow through placement (targets ``synth``, ``floorplan``,
-``grid`` and ``place`` with their checks), the clock tree (``cts``), routing
-(``route``) and the export of the database, netlist and GDS (``final``).
-Detailed routing has not yet converged, so the routed views do not exist
-yet.
-
-.. list-table:: Hand-off views
-   :header-rows: 1
-   :widths: 18 37 45
-
-   * - View
-     - Source
-     - State
-   * - RTL
-     - ``rtl/``, file list in ``design.json``
-     - exists
-   * - Pin order
-     - ``constraints/pin_order.cfg``
-     - exists, applied at the floorplan
-   * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - exist. They take the reference point of the port delays from a Tcl
-       procedure of the installed sign-off tool, and a self-contained SDC
-       for chip timing is still to be written out.
-   * - Gate netlist
-     - ``build/flow/synth/crediton_tcm.v`` (``make synth``)
-     - exists, without scan chains and clock tree. The placed database holds
-       the stitched chains.
-   * - Routed netlist, GDS
-     - ``make final`` into ``build/flow/final/``
-     - not produced yet, routing open
-   * - SPEF, LEF, Liberty
-     - later flow stages
-     - not produced yet
-
-6 Power
+8 Power
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAM supplies
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS``
-inside the block. The supply pins are on TopMetal2 only, at the ends of the
-TopMetal2 straps on the east and west die edges, where the chip's ring
-connects. No supply pin is on the north or south edge. The grid layers are
-listed below.
+inside the block. The supply pins are on TopMetal2 only, at both ends of the
+east-to-west TopMetal2 straps, where the chip's supply connects. The grid
+layers are listed below.
 
 .. table:: Power grid
 
@@ -199,65 +287,183 @@ listed below.
    TopMetal2    east to west    10.0        90.0        core straps, pins at both ends
    ===========  ==============  ==========  ==========  =====================================
 
-In the current grid run there are 14 ``VDD`` and 14 ``VSS`` straps on
-TopMetal2, each with a pin at both ends. Both edges must be connected,
-because the static drop limit of 3% per rail applies inside the block with
-the supply fed from both sides. The drop in the chip's ring up to the block pins
-adds to it. The ring where it meets the strap ends must keep the kit's
-TopMetal2 spacing (TM2.bR), which the block keeps inside.
+There are 14 ``VDD`` and 14 ``VSS`` straps on TopMetal2. Each ends in a pin
+10 um wide and 2 um deep on the east edge and on the west edge. The pins
+are listed below by the lower edge of the strap.
 
-7 Port budgets
-==============
+.. table:: Supply pins on TopMetal2
 
-Each port's external delay is set by the SDC against the mean arrival of its
-clock at the block's registers, so the block's clock insertion delay is not
-charged to the neighbour. The budgets are listed below, with the time left
-inside the block after the external delay and the setup uncertainty.
+   ========  =============================  ==========================
+   Net       Lower edge, um                 Pins
+   ========  =============================  ==========================
+   ``VSS``   36.34 + 90 k, k = 0 to 13      x 0 to 2 and 1,604.56 to
+                                            1,606.56, 28 in all
+   ``VDD``   81.34 + 90 k, k = 0 to 13      as for ``VSS``, 28 in all
+   ========  =============================  ==========================
 
-.. table:: Port budgets, functional mode
+Neighbouring straps of the two nets stand 35 um apart. Both edges must be
+connected. The chip's connection at the strap ends must keep the kit's
+TopMetal2 spacing (TM2.bR) to the block's straps, as the block keeps it
+inside.
 
-   ====================  ============  ==============  =================
-   Interface             Clock         External, ns    Block, ns
-   ====================  ============  ==============  =================
-   FFT and IFFT buses    ``core_clk``  3.4 / 0.0       4.86
-   framer buses          ``core_clk``  4.3 / 0.0       3.96
-   control port          ``apb_clk``   9.0 / 0.0       10.4
-   scan, chains 0 to 3   ``core_clk``  4.255 / 0.0     4.005
-   scan, chains 4 to 7   ``apb_clk``   10.0 / 0.0      9.4
-   ====================  ============  ==============  =================
+The block is signed off at the specification's limit of 3% of the supply for
+the static drop on each rail, measured from its supply pins at the
+workload's power with the supply fed from both edges. That 3% is the block's
+share of the chip's allowance: the drop in the chip's grid and ring up to the
+block pins adds to it, so the chip must hold its own drop to the block pins
+within what is left of its total limit after the block's 3%. The measured
+drop and power are given in section 11. The margin they show is not signed
+off for later revisions, and the chip should plan with the full share.
 
-In shift mode each port has 10 ns of the 40 ns period outside the block.
-The resets are bounded to 8.51 ns from the pin to their synchronizer. The
-minimum delays are zero, and hold is checked with no help from the
-neighbour.
+9 Fill and density
+==================
 
-Each output is driven by a flop, and data and ``last`` inputs go into a flop
-without logic. The valid, ready and APB inputs pass a few gates before their
-flops. These port registers are meant to sit beside their pins, so that the
-wire to a neighbour is the only delay outside them, and sign-off checks each
-port against its budget and the clock skew at its register. In the placement
-at the time of writing several port registers are still far from their pins,
-so this is open until the routed run.
+The GDS holds no fill shapes: no layer of the filler or no-fill datatypes is
+drawn, on the active, poly or metal layers. The standard-cell rows are closed
+with filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). The block's DRC
+runs the kit's deck without the density rules. Fill and the density checks
+of every layer over the block's area are therefore left to the chip, and the
+chip's fill must keep the kit's spacing to the block's shapes.
 
-8 Tone-erasure revision
-=======================
+10 Tone-erasure revision
+========================
 
-A second revision adds tone erasure as a change to the routed database after
-the base revision is signed off. When the spare bit of a tone is set in
-``u_rxmap`` (bit 15 for tone ``2p``, bit 31 for tone ``2p+1`` of word ``p``),
-the tone's 2D subset distances enter the 4D branch metrics as zero. Both
-revisions are delivered.
+The tone-erasure revision adds the erasure rule of the Crediton-TCM
+Specification, section 13, as a change to the routed database of
+the base revision. When a tone's spare bit in ``u_rxmap`` is set, that tone's
+2D subset distances enter the 4D branch metrics as zero. The base revision
+stores the spare bits, returns them on a control-port read and ignores them
+otherwise. The spare bits of ``u_txmap`` are unused in both. Software that does
+not use erasure writes the spare bits as 0, so that a map means the same in
+both revisions.
 
-The change adds about 100 gates and six flops beside ``u_rxmap`` and
-``u_delay``, and at most 300 cells are added or moved. Macros, pins, clock
-tree and power grid stay as they are. The outline, pins and supply
-connections of both revisions are therefore the same, while the GDS, netlist, SPEF and
-timing views differ. The revision has its own sign-off configuration with the
-same limits (Crediton-TCM Specification, section 12).
+Macros, pins, clock tree and power grid are frozen for the change, and at
+most 300 cells are added or moved. What stays the same and what differs is
+listed below.
 
-Both revisions store the spare bits and return them on a control-port read.
-The base revision ignores them, and the spare bits of ``u_txmap`` are unused
-in both. Software that does not use erasure writes the spare bits as 0, so
-that a map means the same in both revisions. The change does not touch the
-control port, so the ``ID`` register reads the same in both revisions and the
-revision of a chip has to be recorded by the integrator.
+.. table:: Revisions compared
+
+   ==================================  ================================================
+   Item                                Tone-erasure revision against the base
+   ==================================  ================================================
+   outline, pins, pin order, LEF       same
+   supply pins, power grid             same
+   clocks, SDC constraints, modes      same constraints; the standalone SDCs carry
+                                       the arrivals measured on its own database
+   control port, registers, ``ID``     same; ``ID`` does not tell the revisions apart,
+                                       so the chip must record which one it holds
+   receive decoding                    erased tones take no part in the branch metrics
+   BMU pipeline                        six flops and about 100 gates beside ``u_rxmap``
+                                       and ``u_delay``, on existing clock leaves
+   scan chains                         the six flops join existing chains
+   GDS, netlist, SPEF, Liberty,        differ, from the revision's own database
+   timing reports
+   sign-off                            its own configuration with the same limits
+   ==================================  ================================================
+
+No layout of the tone-erasure revision exists yet. Its figures are listed
+below and stay open until its run.
+
+.. table:: Figures of the tone-erasure revision
+
+   ===========================================  ==========  ==========
+   Figure                                       Limit       Value
+   ===========================================  ==========  ==========
+   cells added or moved                         300         open
+   flops added                                  6 planned   open
+   scan chain lengths                                       open
+   setup and hold slack, every mode and corner  0 ns        open
+   power at the workload, typical corner                    open
+   static IR drop, worst rail                   3%          open
+   equivalence to the changed RTL               proved      open
+   ===========================================  ==========  ==========
+
+11 Figures of run 008
+=====================
+
+The figures in this section come from run 008, the first complete pass to
+GDS and sign-off (Run 008: First full pass to GDS and sign-off), which is
+not signed off. They will be replaced by the next complete run. The clock,
+timing and port figures were taken from ``make views`` on the final database
+of that run, with the flow's single extraction at every corner (section 2.3).
+
+The clock insertion delays are listed below, nominal and from a sharp edge
+at the clock pin, as in the timing models.
+
+.. table:: Clock insertion delay and skew, ns (run 008)
+
+   ============  ===============  ======  ======  ======  ======  ======  =================
+   Clock         Sinks            Corner  Min     Mean    Max     Skew    Pin capacitance
+   ============  ===============  ======  ======  ======  ======  ======  =================
+   ``core_clk``  3,760 registers  slow    1.760   2.144   2.653   0.893   0.1782 pF
+   ``core_clk``  3,760 registers  typ     1.156   1.408   1.780   0.624   0.1804 pF
+   ``core_clk``  3,760 registers  fast    0.809   0.988   1.282   0.473   0.1830 pF
+   ``core_clk``  8 SRAMs          slow    1.199   1.665   1.939   0.740
+   ``core_clk``  8 SRAMs          typ     0.796   1.100   1.254   0.458
+   ``core_clk``  8 SRAMs          fast    0.570   0.785   0.903   0.334
+   ``apb_clk``   91 registers     slow    0.748   0.765   0.783   0.035   0.0652 pF
+   ``apb_clk``   91 registers     typ     0.483   0.496   0.509   0.026   0.0674 pF
+   ``apb_clk``   91 registers     fast    0.340   0.347   0.353   0.013   0.0700 pF
+   ============  ===============  ======  ======  ======  ======  ======  =================
+
+The early and late arrivals at the registers that the standalone SDCs take
+as reference are listed below. They include the SDC's ``sg13g2_buf_4`` on the
+clock pin and its derates, so they exceed the means of the table above.
+
+.. table:: Reference arrivals of the standalone SDCs, early / late, ns (run 008)
+
+   ============  ===============  ===============  ===============
+   Clock         slow             typ              fast
+   ============  ===============  ===============  ===============
+   ``core_clk``  2.3203 / 2.5646  1.5006 / 1.6585  1.0338 / 1.1426
+   ``apb_clk``   0.8654 / 0.9565  0.5576 / 0.6163  0.3807 / 0.4207
+   ============  ===============  ===============  ===============
+
+The worst slack of the ``core_clk`` path group is listed below for each mode
+and corner, with the number of failing endpoints.
+
+.. table:: Worst slack on the flow's extraction, ns (run 008)
+
+   ======  ======  ====================  ===================
+   Mode    Corner  Setup                 Hold
+   ======  ======  ====================  ===================
+   func    slow    -3.715 (213 ends)     +0.043
+   func    typ     +0.940                +0.030
+   func    fast    +2.807                -0.044 (2 ends)
+   shift   slow    +21.370               +0.043
+   shift   typ     +24.592               +0.030
+   shift   fast    +26.425               -0.044 (2 ends)
+   ======  ======  ====================  ===================
+
+Reset recovery misses by up to 0.584 ns at the slow corner in functional
+mode, and every other path group meets its checks. The sign-off of run 008,
+on its own extraction, reported a setup slack of -4.915 ns at the slow corner
+and a hold slack of -0.016 ns at the fast corner. The worst slack at the ports
+in functional mode is listed below, setup at the slow corner and hold at the
+fast corner.
+
+.. table:: Port slack, functional mode, ns (run 008)
+
+   ====================  ==============  ============
+   Interface             Setup, slow     Hold, fast
+   ====================  ==============  ============
+   FFT and IFFT buses    +0.150          +0.049
+   framer buses          +1.651          +0.069
+   control port          +6.804          +0.062
+   resets                +5.414          no check
+   scan ports            +1.639          +0.042
+   ====================  ==============  ============
+
+The remaining figures of the run are listed below.
+
+.. table:: Other figures (run 008)
+
+   ==========================================  ==============================================
+   Figure                                      Value
+   ==========================================  ==============================================
+   scan chain lengths (``make check-scan``)    chains 0 to 3: 940 flops each; chains 4 to 7:
+                                               23, 23, 22 and 23
+   power at the workload, typical corner       18.08 mW, about 15.1 mA at 1.20 V
+   static IR drop, worst rail                  0.057% (0.678 mV on ``VSS``), 0.04% on ``VDD``
+   standard cells after routing                41,159 cells, 626,572 um2
+   ==========================================  ==============================================
