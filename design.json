@@ -74,7 +74,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=loads",
-      "+test=invalid",
+      "+test=invalid +then=spare_bits",
       "+test=mapwrite",
       "+test=registers"
     ]

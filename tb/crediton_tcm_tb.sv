@@ -129,6 +129,7 @@ module crediton_tcm_tb;
   // Run options, random numbers and failures
   // ==========================================================================
   string       test_name;
+  string       then_name;
   int          seed;
   real         period_ns;
   real         apb_phase;
@@ -212,6 +213,16 @@ module crediton_tcm_tb;
   int          tx_symbol_end [MAX_SYMBOLS];
   int          rx_symbol_end [MAX_SYMBOLS];
 
+  // The erasure case holds the receive words of both revisions. The base
+  // revision ignores the spare bits, so it is judged on rx_words_base.hex.
+  localparam bit TONE_ERASURE = 0;
+
+  function automatic string receive_words_file(input string name);
+    if (name == "erasure" && !TONE_ERASURE)
+      return "rx_words_base.hex";
+    return "rx_words.hex";
+  endfunction
+
   function automatic bit entry_fits(input logic [79:0] entry, input int width);
     return (entry >> width) == 0;
   endfunction
@@ -251,7 +262,7 @@ module crediton_tcm_tb;
     $readmemh({folder, "rxmap.hex"}, rxmap_vec);
     $readmemh({folder, "feq.hex"}, feq_vec);
     $readmemh({folder, "tx_words.hex"}, tx_vec);
-    $readmemh({folder, "rx_words.hex"}, rx_vec);
+    $readmemh({folder, receive_words_file(name)}, rx_vec);
     $readmemh({folder, "ifft_pairs.hex"}, ifft_vec);
     $readmemh({folder, "fft_pairs.hex"}, fft_vec);
     $readmemh({folder, "rx_last_word.hex"}, last_word_vec);
@@ -292,13 +303,14 @@ module crediton_tcm_tb;
         count++;
       end
     if (count != symbols || !rx_vec[rx_total - 1][32])
-      $fatal(1, "BENCH FAIL: rx_words.hex of case %s marks %0d symbols, counts.hex %0d", name, count, symbols);
+      $fatal(1, "BENCH FAIL: %s of case %s marks %0d symbols, counts.hex %0d", receive_words_file(name), name,
+             count, symbols);
     for (int k = 0; k < pair_total; k++)
       if (ifft_vec[k][48] != (k % PAIRS == PAIRS - 1) || fft_vec[k][56] != (k % PAIRS == PAIRS - 1))
         $fatal(1, "BENCH FAIL: last flag of pair %0d of case %s is misplaced", k, name);
 
-    $display("case %s: %0d symbols, %0d transmit words, %0d receive words, STATUS bits %b expected",
-             name, symbols, tx_total, rx_total, status_case);
+    $display("case %s: %0d symbols, %0d transmit words, %0d receive words from %s, STATUS bits %b expected",
+             name, symbols, tx_total, rx_total, receive_words_file(name), status_case);
   endtask
 
   // Streams repeat the case when they run past its end, which is valid
@@ -1734,6 +1746,35 @@ module crediton_tcm_tb;
   endtask
 
   // ==========================================================================
+  // Run: spare bits of the tone maps
+  // ==========================================================================
+  task automatic test_spare_bits();
+    int tx_marked;
+    int rx_marked;
+    phase     = "spare_bits, spare bits of the case";
+    tx_marked = 0;
+    rx_marked = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      tx_marked += int'(txmap_vec[p][15]) + int'(txmap_vec[p][31]);
+      rx_marked += int'(rxmap_vec[p][15]) + int'(rxmap_vec[p][31]);
+    end
+    $display("measured: spare bit set on %0d transmit-map and %0d receive-map tones", tx_marked, rx_marked);
+    if (tx_marked == 0 || rx_marked == 0)
+      fail($sformatf("case %s leaves the spare bits of a map clear", case_name));
+
+    test_case_run(1);
+
+    // both revisions store the spare bits and return them on a read
+    phase = "spare_bits, map words read back";
+    for (int p = 0; p < PAIRS; p++) begin
+      if (txmap_vec[p][15] || txmap_vec[p][31])
+        apb_expect(txmap_address(p), txmap_vec[p][31:0], 32'hffff_ffff, "u_txmap word with spare bits");
+      if (rxmap_vec[p][15] || rxmap_vec[p][31])
+        apb_expect(rxmap_address(p), rxmap_vec[p][31:0], 32'hffff_ffff, "u_rxmap word with spare bits");
+    end
+  endtask
+
+  // ==========================================================================
   // Run: tone-map writes during traffic
   // ==========================================================================
   function automatic int gain_scale(input int point, input int gain);
@@ -2025,6 +2066,49 @@ module crediton_tcm_tb;
   // ==========================================================================
   // Watchdog and main sequence
   // ==========================================================================
+  // A run may name a second test with +then=NAME. The core is reset between
+  // the two with every stream idle, and the memories are loaded again.
+  task automatic restart_core();
+    phase = "core reset between tests";
+    wait_cycles(16);
+    core_rst_n = 0;
+    #(RESET_LENGTH);
+    core_rst_n = 1;
+    restart_streams();
+    control_model = 0;
+    wait_cycles(8);
+  endtask
+
+  function automatic string case_of(input string name);
+    case (name)
+      "workload", "maxdist", "loads", "invalid": return name;
+      "registers":                               return "invalid";
+      "spare_bits":                              return "erasure";
+      default:                                   return "random";
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    test_name = name;
+    load_case(case_of(name));
+    case (name)
+      "workload":    test_workload();
+      "stop":        test_stop();
+      "stall":       test_stall();
+      "maxdist":     test_maxdist();
+      "readback":    test_readback();
+      "reset_core":  test_resets(RESET_CORE);
+      "reset_apb":   test_resets(RESET_APB);
+      "reset_both":  test_resets(RESET_BOTH);
+      "loads":       test_case_run(2);
+      "invalid":     test_case_run(2);
+      "mapwrite":    test_mapwrite();
+      "registers":   test_registers();
+      "spare_bits":  test_spare_bits();
+      default:       fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   initial begin
     wait (clocks_on);
     #(watchdog_us * 1000.0);
@@ -2042,6 +2126,10 @@ module crediton_tcm_tb;
       period_ns = 8.51;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
       watchdog_us = 1500;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (then_name != "")
+      watchdog_us = 2 * watchdog_us;
     phase = "reset";
 
     test_random = seeded(1);
@@ -2107,7 +2195,8 @@ module crediton_tcm_tb;
     apb_paddr   = 0;
     apb_pwdata  = 0;
     drive_streams();
-    $display("run %s, seed %0d, core_clk %0.3f ns, apb_clk 20 ns", test_name, seed, period_ns);
+    $display("run %s%s, seed %0d, core_clk %0.3f ns, apb_clk 20 ns", test_name,
+             then_name == "" ? "" : {" then ", then_name}, seed, period_ns);
 
     // power-up reset at the minimum length, released at random times
     // Outputs are not judged until the reset has acted: a netlist starts
@@ -2121,28 +2210,11 @@ module crediton_tcm_tb;
     wait_cycles(8);
     sinks_ignore = 0;
 
-    case (test_name)
-      "workload", "maxdist", "loads", "invalid": case_name = test_name;
-      "registers":                               case_name = "invalid";
-      default:                                   case_name = "random";
-    endcase
-    load_case(case_name);
-
-    case (test_name)
-      "workload":    test_workload();
-      "stop":        test_stop();
-      "stall":       test_stall();
-      "maxdist":     test_maxdist();
-      "readback":    test_readback();
-      "reset_core":  test_resets(RESET_CORE);
-      "reset_apb":   test_resets(RESET_APB);
-      "reset_both":  test_resets(RESET_BOTH);
-      "loads":       test_case_run(2);
-      "invalid":     test_case_run(2);
-      "mapwrite":    test_mapwrite();
-      "registers":   test_registers();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_test(test_name);
+    if (then_name != "") begin
+      restart_core();
+      run_test(then_name);
+    end
 
     $display("measured: %0d core cycles, %0d control-port accesses", cycle, apb_accesses);
     if (errors == 0)
