@@ -59,6 +59,12 @@ foreach inst [$block getInsts] {
 close $moves
 detailed_placement
 
+# The tree builder moves a gate next to the root buffer of its gated tree,
+# which put u_feq's load gate back south of the macro, so the gates stay
+# fixed while the trees are built.
+set gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]} }]
+foreach inst $gates { $inst setPlacementStatus FIRM }
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -76,6 +82,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
+foreach inst $gates { $inst setPlacementStatus PLACED }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
