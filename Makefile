@@ -38,8 +38,8 @@ PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow
 CTS_INPUTS       := flow/cts.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 GROUTE_INPUTS    := flow/groute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 DROUTE_INPUTS    := flow/droute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-ECO_INPUTS       := flow/eco.tcl flow/eco_rounds.sh flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
+ECO_INPUTS       := flow/eco.tcl flow/eco_rounds.sh flow/extract.tcl flow/extraction.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/extraction.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
                     constraints/func.sdc constraints/shift.sdc
 
 # Synthesis reads only the top, files, include folders and defines of the
@@ -139,14 +139,16 @@ KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 # The last timing, electrical and antenna repairs, on extracted parasitics
 # of the routed database
 $(ECO_STAMP): $(DROUTE_STAMP)
-	$(call run_stage,eco,ECO_ROUNDS=$(ECO_ROUNDS) INPUT_DB=$(FLOW)/droute/crediton_tcm.odb INPUT_SPEF=$(FLOW)/droute/crediton_tcm.spef \
-	    flow/eco_rounds.sh "$(OPENROAD)")
+	$(call run_stage,eco,ECO_ROUNDS=$(ECO_ROUNDS) INPUT_DB=$(FLOW)/droute/crediton_tcm.odb flow/eco_rounds.sh "$(OPENROAD)")
 	@cat $(FLOW)/eco/reports/timing_func.txt
 	touch $@
 
 $(FINAL_STAMP): $(FLOW)/$(FINAL_SOURCE)/stamp-$(if $(filter droute,$(FINAL_SOURCE)),$(DROUTE_KEY),$(ECO_KEY))
 	$(call run_stage,final,INPUT_DB=$(FLOW)/$(FINAL_SOURCE)/crediton_tcm.odb $(OPENROAD) flow/final.tcl)
-	cp $(FLOW)/$(FINAL_SOURCE)/crediton_tcm.spef $(FLOW)/final/crediton_tcm.spef
+	cp $(FLOW)/$(FINAL_SOURCE)/crediton_tcm.spef $(FLOW)/final/
+	for corner in slow fast; do \
+	    if [ -f $(FLOW)/$(FINAL_SOURCE)/crediton_tcm_$$corner.spef ]; then cp $(FLOW)/$(FINAL_SOURCE)/crediton_tcm_$$corner.spef $(FLOW)/final/; fi; \
+	done
 	klayout -zz -r flow/stream.py \
 	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
 	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \

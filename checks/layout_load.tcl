@@ -19,9 +19,18 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
     set parasitics "placement estimate, not routed parasitics"
 } else {
-    read_spef -corner slow $::env(SPEF)
-    read_spef -corner fast $::env(SPEF)
-    set parasitics "$::env(SPEF), both corners"
+    # The corner files of the flow's extraction, where they exist, carry the
+    # sign-off's corner capacitance
+    set base [file rootname $::env(SPEF)]
+    if {[file exists ${base}_slow.spef] && [file exists ${base}_fast.spef]} {
+        read_spef -corner slow ${base}_slow.spef
+        read_spef -corner fast ${base}_fast.spef
+        set parasitics "${base}_slow.spef and ${base}_fast.spef"
+    } else {
+        read_spef -corner slow $::env(SPEF)
+        read_spef -corner fast $::env(SPEF)
+        set parasitics "$::env(SPEF), both corners"
+    }
 }
 
 # A SPEF of another database leaves nets without parasitics, which the timer

@@ -22,11 +22,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
-# The routing stage's own extraction is read, since extracting in this
-# session alters the wires that the router later reads (DRT-1010,
+# The parasitics come from a session of their own, since extracting in this
+# one alters the wires that the router later reads (DRT-1010,
 # non-orthogonal wires).
-read_spef -corner slow $::env(INPUT_SPEF)
-read_spef -corner fast $::env(INPUT_SPEF)
+source flow/extraction.tcl
+read_corner_spefs $::env(INPUT_SPEF)
 stage_timing_report $stage_dir/reports func
 file rename -force $stage_dir/reports/timing_func.txt $stage_dir/reports/timing_func_before.txt
 
@@ -38,10 +38,48 @@ file rename -force $stage_dir/reports/timing_func.txt $stage_dir/reports/timing_
 set misses [expr {[sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -scene fast -max] < 0 ||
                   [sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0}]
 set antennas [check_antennas -report_file $stage_dir/reports/antenna_before.txt]
-if {!$misses && !$antennas} {
-    puts "eco: no timing miss and no antenna violation, database unchanged"
+
+# SRAM pins over limits of the macros' own, tighter than the flow's: an input
+# slew of 0.595 ns and an output load of 64 fF at the slow corner. Delay
+# cells beside the inputs and long read buses in the channels broke them in
+# run 009. Each such pin gets a buffer beside it.
+set macro_slew_limit 0.50
+set macro_load_limit 0.050
+proc macro_pin_violators {check limit} {
+    set command [dict get {slew set_max_transition capacitance set_max_capacitance} $check]
+    $command $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_$check -violators -digits 3
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            if {![string match */* $name]} continue
+            set pin [get_pins $name]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![[$inst getMaster] isBlock]} continue
+            set direction [get_property $pin direction]
+            if {($check eq "slew" && $direction eq "input") || ($check eq "capacitance" && $direction eq "output")} {
+                lappend found $pin
+            }
+        } elseif {![regexp {^(|max \S+|Pin\s+Limit.*|-+)$} [string trim $line]]} {
+            error "eco: $check report line not understood: $line"
+        }
+    }
+    return [lsort -unique $found]
+}
+set slow_inputs [macro_pin_violators slew $macro_slew_limit]
+set loaded_outputs [macro_pin_violators capacitance $macro_load_limit]
+set_max_capacitance 10.0 [current_design]
+flow_limits
+puts "eco: [llength $slow_inputs] SRAM inputs over $macro_slew_limit ns, [llength $loaded_outputs] outputs over $macro_load_limit pF"
+
+if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs]} {
+    puts "eco: no timing miss, antenna violation or SRAM pin over its limit, database unchanged"
     write_db $stage_dir/$design_name.odb
-    file copy -force $::env(INPUT_SPEF) $stage_dir/$design_name.spef
+    foreach suffix {"" _slow _fast} {
+        file copy -force [file rootname $::env(INPUT_SPEF)]$suffix.spef $stage_dir/$design_name$suffix.spef
+    }
     file copy -force $stage_dir/reports/timing_func_before.txt $stage_dir/reports/timing_func.txt
     stage_area_report $stage_dir/reports $block
     exit
@@ -51,7 +89,7 @@ if {!$misses && !$antennas} {
 # Repair
 # ----------------------------------------------------------------------------
 # Nets that the repair adds have no parasitics until they are routed, so
-# setup is repaired by sizing and pin swaps only, and hold by delay cells
+# setup is repaired mainly by sizing and pin swaps, and hold by delay cells
 # beside their loads. No electrical repair runs here: the antenna diodes
 # count as loads, and in run 009's first pass the repair split reset tree
 # nets that drove eight buffers and a diode behind single-strength buffers,
@@ -62,7 +100,26 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,swap"
+
+# A buffer 8 um outside the pin edge, in front of the pin
+proc beside_macro_pin {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] + [$box yMax] < [$macro yMin] + [$macro yMax] ?
+                 [$macro yMin] - [ord::microns_to_dbu 8.0] : [$macro yMax] + [ord::microns_to_dbu 8.0]}]
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+foreach pin $slow_inputs {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [beside_macro_pin $pin]
+}
+foreach pin $loaded_outputs {
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [beside_macro_pin $pin]
+}
+
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,swap,buffer"
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_delay_cells
@@ -108,7 +165,13 @@ puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets 
 filler_placement $fill_cells
 global_connect
 route_details $stage_dir/reports $eco_end_iteration
-if {[check_antennas -report_file $stage_dir/reports/antenna_0.txt]} {
+
+# The router can take a net that the diode repair has just mended onto
+# another long Metal2 run, as it did with eq_re1[4] in run 009, so the
+# repair is repeated while violations remain.
+set eco_antenna_passes 3
+for {set pass 0} {$pass < $eco_antenna_passes} {incr pass} {
+    if {![check_antennas -report_file $stage_dir/reports/antenna_$pass.txt]} break
     remove_fillers
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
     filler_placement $fill_cells
@@ -122,10 +185,7 @@ write_db $stage_dir/$design_name.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/$design_name.spef
-read_spef -corner slow $stage_dir/$design_name.spef
-read_spef -corner fast $stage_dir/$design_name.spef
+extract_corners $stage_dir/$design_name.spef
+read_corner_spefs $stage_dir/$design_name.spef
 stage_timing_report $stage_dir/reports func
 stage_area_report $stage_dir/reports $block

@@ -2,13 +2,18 @@
 # ============================================================================
 # eco_rounds.sh  ECO rounds on the routed database
 # ============================================================================
-# Each round is a session of its own, because extraction alters the wires
-# that a later detailed route in the same session would read.
+# The routed database is extracted first, and each round is a session of its
+# own, because extraction alters the wires that a later detailed route in
+# the same session would read.
 set -euo pipefail
 openroad_command=$1
 rounds=${ECO_ROUNDS:?}
 input_db=${INPUT_DB:?}
-input_spef=${INPUT_SPEF:?}
+input_spef=$STAGE_DIR/routed.spef
+
+echo "eco: extraction of $input_db"
+INPUT_DB=$input_db OUTPUT_SPEF=$input_spef \
+    $openroad_command flow/extract.tcl > "$STAGE_DIR/extract.log" 2>&1 || { tail -30 "$STAGE_DIR/extract.log"; exit 1; }
 
 for round in $(seq 1 "$rounds"); do
     round_dir=$STAGE_DIR/round_$round
@@ -21,5 +26,6 @@ for round in $(seq 1 "$rounds"); do
     input_spef=$round_dir/crediton_tcm.spef
 done
 
-cp "$input_db" "$input_spef" "$STAGE_DIR/"
+cp "$input_db" "$STAGE_DIR/"
+for suffix in "" _slow _fast; do cp "${input_spef%.spef}$suffix.spef" "$STAGE_DIR/crediton_tcm$suffix.spef"; done
 cp -r "$round_dir/reports" "$STAGE_DIR/reports"

@@ -12,13 +12,9 @@ source $rc_script
 source flow/reports.tcl
 set block [ord::get_db_block]
 
-# The kit's extraction rules hold one model, so both corners read the same
-# parasitics here. Sign-off extracts each corner itself.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/${design_name}_$mode.spef
-read_spef -corner slow $stage_dir/${design_name}_$mode.spef
-read_spef -corner fast $stage_dir/${design_name}_$mode.spef
+source flow/extraction.tcl
+extract_corners $stage_dir/${design_name}_$mode.spef
+read_corner_spefs $stage_dir/${design_name}_$mode.spef
 
 stage_timing_report $stage_dir/reports $mode
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/electrical_$mode.txt
