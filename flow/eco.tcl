@@ -111,12 +111,15 @@ proc beside_macro_pin {pin} {
                  [$macro yMin] - [ord::microns_to_dbu 8.0] : [$macro yMax] + [ord::microns_to_dbu 8.0]}]
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
+# Without names given, insert_buffer faults in naming the new cell.
 foreach pin $slow_inputs {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [beside_macro_pin $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [beside_macro_pin $pin] \
+        -buffer_name sram_input_buffer -net_name sram_input_net
 }
 foreach pin $loaded_outputs {
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [beside_macro_pin $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [beside_macro_pin $pin] \
+        -buffer_name sram_output_buffer -net_name sram_output_net
 }
 
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,swap,buffer"
