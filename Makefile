@@ -53,8 +53,11 @@ PLACE_KEY     := $(call digest,$(PLACE_INPUTS),$(GRID_KEY))
 CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 GROUTE_KEY    := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY))
 DROUTE_KEY    := $(call digest,$(DROUTE_INPUTS),$(GROUTE_KEY))
-ECO_ROUNDS    ?= 2
-ECO_KEY       := $(call digest,$(ECO_INPUTS),$(DROUTE_KEY) ECO_ROUNDS=$(ECO_ROUNDS))
+# One ECO round a mode in turn. Scan shift has hold paths of its own, from
+# the reset pins into their synchronisers, so it gets a round between two
+# functional ones.
+ECO_MODES     ?= func shift func
+ECO_KEY       := $(call digest,$(ECO_INPUTS),$(DROUTE_KEY) ECO_MODES=$(ECO_MODES))
 
 # The final views come from the ECO stage. FINAL_FROM=droute takes them from
 # the routed database without it, to compare.
@@ -139,7 +142,7 @@ KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 # The last timing, electrical and antenna repairs, on extracted parasitics
 # of the routed database
 $(ECO_STAMP): $(DROUTE_STAMP)
-	$(call run_stage,eco,ECO_ROUNDS=$(ECO_ROUNDS) INPUT_DB=$(FLOW)/droute/crediton_tcm.odb flow/eco_rounds.sh "$(OPENROAD)")
+	$(call run_stage,eco,ECO_MODES="$(ECO_MODES)" INPUT_DB=$(FLOW)/droute/crediton_tcm.odb flow/eco_rounds.sh "$(OPENROAD)")
 	@cat $(FLOW)/eco/reports/timing_func.txt
 	touch $@
 

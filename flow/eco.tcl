@@ -10,7 +10,8 @@ source flow/load.tcl
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_sdc constraints/$mode.sdc
 source $rc_script
 source flow/reports.tcl
 set block [ord::get_db_block]
@@ -27,8 +28,8 @@ set_propagated_clock [all_clocks]
 # non-orthogonal wires).
 source flow/extraction.tcl
 read_corner_spefs $::env(INPUT_SPEF)
-stage_timing_report $stage_dir/reports func
-file rename -force $stage_dir/reports/timing_func.txt $stage_dir/reports/timing_func_before.txt
+stage_timing_report $stage_dir/reports $mode
+file rename -force $stage_dir/reports/timing_$mode.txt $stage_dir/reports/timing_${mode}_before.txt
 
 # ----------------------------------------------------------------------------
 # Anything to repair
@@ -80,7 +81,7 @@ if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outpu
     foreach suffix {"" _slow _fast} {
         file copy -force [file rootname $::env(INPUT_SPEF)]$suffix.spef $stage_dir/$design_name$suffix.spef
     }
-    file copy -force $stage_dir/reports/timing_func_before.txt $stage_dir/reports/timing_func.txt
+    file copy -force $stage_dir/reports/timing_${mode}_before.txt $stage_dir/reports/timing_$mode.txt
     stage_area_report $stage_dir/reports $block
     exit
 }
@@ -190,5 +191,5 @@ write_db $stage_dir/$design_name.odb
 # ----------------------------------------------------------------------------
 extract_corners $stage_dir/$design_name.spef
 read_corner_spefs $stage_dir/$design_name.spef
-stage_timing_report $stage_dir/reports func
+stage_timing_report $stage_dir/reports $mode
 stage_area_report $stage_dir/reports $block

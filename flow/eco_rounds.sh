@@ -4,10 +4,10 @@
 # ============================================================================
 # The routed database is extracted first, and each round is a session of its
 # own, because extraction alters the wires that a later detailed route in
-# the same session would read.
+# the same session would read. Each round repairs the timing of one mode.
 set -euo pipefail
 openroad_command=$1
-rounds=${ECO_ROUNDS:?}
+modes=${ECO_MODES:?}
 input_db=${INPUT_DB:?}
 input_spef=$STAGE_DIR/routed.spef
 
@@ -15,11 +15,13 @@ echo "eco: extraction of $input_db"
 INPUT_DB=$input_db OUTPUT_SPEF=$input_spef \
     $openroad_command flow/extract.tcl > "$STAGE_DIR/extract.log" 2>&1 || { tail -30 "$STAGE_DIR/extract.log"; exit 1; }
 
-for round in $(seq 1 "$rounds"); do
+round=0
+for mode in $modes; do
+    round=$((round + 1))
     round_dir=$STAGE_DIR/round_$round
     mkdir -p "$round_dir"
-    echo "eco: round $round"
-    STAGE_DIR=$round_dir INPUT_DB=$input_db INPUT_SPEF=$input_spef \
+    echo "eco: round $round, $mode mode"
+    MODE=$mode STAGE_DIR=$round_dir INPUT_DB=$input_db INPUT_SPEF=$input_spef \
         $openroad_command flow/eco.tcl > "$round_dir/eco.log" 2>&1 || { tail -30 "$round_dir/eco.log"; exit 1; }
     grep '^eco:' "$round_dir/eco.log" || true
     input_db=$round_dir/crediton_tcm.odb
