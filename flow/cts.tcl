@@ -131,6 +131,10 @@ estimate_parasitics -placement
 # The neighbours are traced through any depth of logic, as the clock-tree
 # check traces them: with gates of one level only, u_txmap's tap in run 008
 # came 0.072 ns after a neighbour that the search had not seen.
+# Each macro hangs on its own buffer beside the tap point, so that the wire
+# to the macro loads no tree net: in run 009 the taps' wires loaded tree
+# nets to 0.41 pF and gave their flops 412 ps of clock slew at the typical
+# corner. The search allows for the buffer's delay.
 # Arrivals are read before the tap, and the report after repair shows them
 # with the tap's own load.
 proc tree_nets {root} {
@@ -155,7 +159,10 @@ proc tree_nets {root} {
 
 set cells [sta_cell_map]
 set reach [ord::microns_to_dbu $sram_tap_reach]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_delay 0.12
 set taps {}
+set index 0
 dict for {name root} $sram_clock_net {
     set macro [$block findInst $name]
     set neighbours [traced_neighbours $cells $macro]
@@ -170,10 +177,10 @@ dict for {name root} $sram_clock_net {
     # and place stand for the tap. Where no net within reach leads the
     # neighbours, the reach doubles, since a lead is required and a longer
     # clock wire to the macro is the lesser cost.
-    # A tap more than this ahead of the first neighbour fails the clock-tree
+    # A tap more than this ahead of the first neighbour comes near the clock-tree
     # check's bound of 0.65 ns, and one in that window wins over a nearer
     # net outside it.
-    set max_advance 0.60
+    set max_advance 0.55
     set best ""
     set best_error 1e9
     foreach scale {1 2 4 8} {
@@ -181,22 +188,32 @@ dict for {name root} $sram_clock_net {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
+                if {![dict exists $cells [$inst getName]]} continue
                 lassign [$inst getLocation] x y
                 if {abs($x - $pin_x) + abs($y - $pin_y) > $scale * $reach} continue
-                set arrival [pin_arrival $cells $inst [[$iterm getMTerm] getName] slow]
+                set arrival [expr {[pin_arrival $cells $inst [[$iterm getMTerm] getName] slow] + $tap_delay}]
                 if {$arrival > $earliest - $sram_tap_margin} continue
                 set error [expr {abs($arrival - $target) + ($arrival < $earliest - $max_advance ? 10.0 : 0.0)}]
                 if {$error < $best_error} {
                     set best $net
                     set best_error $error
                     set best_arrival $arrival
+                    set best_place [list $x $y]
                 }
             }
         }
         if {$best_error < 10.0} break
     }
     if {$best eq ""} { error "cts: no tree net leads the neighbours of $name" }
-    [$macro findITerm A_CLK] connect $best
+    set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+    $buffer setLocation {*}$best_place
+    $buffer setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block sram_clock_tap_net_$index]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $tap_net
+    [$macro findITerm A_CLK] connect $tap_net
+    incr index
     lappend taps [list $name [$best getName] [llength $neighbours] $best_arrival $earliest [tcl::mathfunc::max {*}$arrivals]]
 }
 set tap_report [open $stage_dir/reports/sram_taps.txt w]

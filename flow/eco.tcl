@@ -11,23 +11,24 @@ set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-read_sdc constraints/$mode.sdc
 source $rc_script
 source flow/reports.tcl
 set block [ord::get_db_block]
-set_dont_use $dont_use_cells
-flow_limits
-routing_model
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 # The parasitics come from a session of their own, since extracting in this
 # one alters the wires that the router later reads (DRT-1010,
-# non-orthogonal wires).
+# non-orthogonal wires). They are read ahead of the constraints, whose port
+# budgets count from the mean clock arrival, as the sign-off reads them.
 source flow/extraction.tcl
 read_corner_spefs $::env(INPUT_SPEF)
+read_sdc constraints/$mode.sdc
+set_dont_use $dont_use_cells
+flow_limits
+routing_model
+set_propagated_clock [all_clocks]
 stage_timing_report $stage_dir/reports $mode
 file rename -force $stage_dir/reports/timing_$mode.txt $stage_dir/reports/timing_${mode}_before.txt
 

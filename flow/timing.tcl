@@ -7,14 +7,16 @@ set stage_dir $::env(STAGE_DIR)
 set mode $::env(MODE)
 file mkdir $stage_dir/reports
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 source $rc_script
 source flow/reports.tcl
 set block [ord::get_db_block]
 
+# Parasitics ahead of the constraints, whose port budgets count from the
+# mean clock arrival
 source flow/extraction.tcl
 extract_corners $stage_dir/${design_name}_$mode.spef
 read_corner_spefs $stage_dir/${design_name}_$mode.spef
+read_sdc constraints/$mode.sdc
 
 stage_timing_report $stage_dir/reports $mode
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/electrical_$mode.txt
