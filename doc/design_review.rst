@@ -172,7 +172,9 @@ entered here with its fix in the flow and the run that shows it.
        a 10 um band along its pin edge (``routing_model``). The global
        route stage ends with a fresh global route of every net after the
        last netlist change, and fails on any overflow.
-     - Run 009, global route stage.
+     - Run 009: both global routes of every pass end without overflow,
+       and the router reaches 0 markers; the third pass passes the sign-off
+       routing and LVS checks.
    * - C2
      - high
      - No margin for detailed routing: repair on global-route parasitics ran
@@ -184,7 +186,9 @@ entered here with its fix in the flow and the run that shows it.
        of 1.0 ns. An ECO stage repairs on the routing stage's extraction and
        reroutes only the touched nets; it reads the SPEF, since extracting
        in the same session altered the wires (``DRT-1010``).
-     - Run 009, ECO stage.
+     - Run 009: the ECO stage completes; on the third pass it turned
+       -0.651 ns setup and -0.105 ns hold on the corner parasitics into
+       +0.031 and +0.032 ns, and the sign-off electrical check passes.
    * - C3
      - high
      - The core reset had no planned distribution: one flop released about
@@ -193,7 +197,8 @@ entered here with its fix in the flow and the run that shows it.
      - A planned tree built at placement (``reset_tree.tcl``): the sinks are
        cut by recursive bisection into groups of at most eight, each group
        gets a buffer at its centre, level by level. The RTL is unchanged.
-     - Run 009, recovery at every corner in the sign-off run.
+     - Run 009: recovery is met at every corner in the third pass's
+       sign-off timing.
    * - C4
      - medium
      - The clock tree was not built for the routed layout: register skew
@@ -202,7 +207,9 @@ entered here with its fix in the flow and the run that shows it.
        one gate only.
      - The tap search traces neighbours through any depth of logic, as the
        check does; clock nets no longer detour over ``u_feq`` (C1).
-     - Run 009, ``check-clock-tree`` and the sign-off clock slew.
+     - Run 009: open. The third pass still failed clock slew (411.9 ps,
+       SRAM tap wires loading tree nets); the taps now have buffers of
+       their own, and clock gates stay at their sinks.
    * - C5
      - medium
      - Placement bunched cells: at a density target of 0.60 and without
@@ -210,11 +217,13 @@ entered here with its fix in the flow and the run that shows it.
        at 90 to 107% of its capacity.
      - Density target 0.50 and timing-driven placement; judged on the
        overflow of the first global route.
-     - Run 009, global route stage.
+     - Run 009: the first global route ends without overflow in every
+       pass.
    * - C6
      - medium
      - The route stage took 2 h 18 min, 93 min of it in two antenna rounds
        that reran the router from thousands of markers.
      - Diodes inserted on the global routes with a ratio margin of 40%, at
        most one round after detailed routing, and the rest in the ECO stage.
-     - Run 009, stage run times.
+     - Run 009: global and detailed routing took 564 s and 1,716 s in the
+       third pass, against 2 h 18 min in run 008.

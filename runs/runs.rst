@@ -11,22 +11,25 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
 
 .. table:: Runs
 
-   ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
-   Run   Commit    Stage reached            WNS (ns)  TNS (ns) Hold    Overflow    DRC    Area (um2)
-   ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
-   001   575d1ac   synthesis (W sweep)      n/a       n/a      n/a     n/a         n/a    455,091 cells
-   002A  n/a       placement, no repair     -6.285    -3006    n/a     n/a         n/a    n/a
-   002B  n/a       placement                -0.316    -1.10    n/a     3,845       n/a    n/a
-   002E  5817d42   placement                -0.202    -1.27    n/a     3,138       n/a    558,327 cells
-   003   7c1091b   bench, mutants, checks   n/a       n/a      n/a     n/a         n/a    n/a
-   004   84f0e0e   detailed route, stopped  -0.220    -0.739   +0.013  63 (GR)     466    610,052 cells
-   005   bf150d5   placement (clean clone)  -0.142    -0.941   n/a     4           n/a    552,837 cells
-   004b  4b2b3d4   global route, repaired   -0.963    -18.99   +0.030  6 (GR)      n/a    n/a
-   006   68f918d   placement (clean clone)  -0.069    -0.506   n/a     107         n/a    n/a
-   006b  68f918d   global route, repaired   -0.005    -0.007   +0.021  30 (GR)     n/a    n/a
-   007   694a4cc   detailed route, stopped  -0.005    -0.007   +0.021  30 (GR)     392    n/a
-   008   3668139   GDS and sign-off         -4.915    -222     -0.016  18 (GR)     174    626,572
-   ====  ========  =======================  ========  =======  ======  ==========  =====  ===============
+   ====  =======  =======================  ========  ========  ======  ========  ===  =============
+   Run   Commit   Stage reached            WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
+   ====  =======  =======================  ========  ========  ======  ========  ===  =============
+   001   575d1ac  synthesis (W sweep)      n/a       n/a       n/a     n/a       n/a  455,091 cells
+   002A  n/a      placement, no repair     -6.285    -3006     n/a     n/a       n/a  n/a
+   002B  n/a      placement                -0.316    -1.10     n/a     3,845     n/a  n/a
+   002E  5817d42  placement                -0.202    -1.27     n/a     3,138     n/a  558,327 cells
+   003   7c1091b  bench, mutants, checks   n/a       n/a       n/a     n/a       n/a  n/a
+   004   84f0e0e  detailed route, stopped  -0.220    -0.739    +0.013  63 (GR)   466  610,052 cells
+   005   bf150d5  placement (clean clone)  -0.142    -0.941    n/a     4         n/a  552,837 cells
+   004b  4b2b3d4  global route, repaired   -0.963    -18.99    +0.030  6 (GR)    n/a  n/a
+   006   68f918d  placement (clean clone)  -0.069    -0.506    n/a     107       n/a  n/a
+   006b  68f918d  global route, repaired   -0.005    -0.007    +0.021  30 (GR)   n/a  n/a
+   007   694a4cc  detailed route, stopped  -0.005    -0.007    +0.021  30 (GR)   392  n/a
+   008   3668139  GDS and sign-off         -4.915    -222      -0.016  18 (GR)   174  626,572
+   009a  76f93b0  ECO, first version       -0.386    -10.19    -0.484  0 (GR)    0    631,535
+   009b  bd32797  ECO                      +0.240    0         +0.030  0 (GR)    0    n/a
+   009c  eeeb251  final, sign-off subset   -0.074    -0.074    +0.032  0 (GR)    0    640,737
+   ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
 the die is 1606.56 x 1285.20 um in every run so far. Run 004's timing is on
@@ -37,6 +40,13 @@ the router's during iteration 9. Run 008's timing and hold are the sign-off
 command's (setup at the slow corner, hold at the fast corner, on its own
 extraction), its DRC count is the router's last, and its area is the
 standard-cell area after routing, diodes included.
+
+Run 009's passes (record ``009_closure.rst``) all end their global route
+without overflow and detailed routing with 0 markers. The timing of 009a is
+the flow's nominal extraction of the routed database before the ECO, that
+of 009b the flow's after its ECO, and that of 009c the sign-off command's
+(a run of its placement, antenna, parasitics, routing, LVS, slack, clocks
+and electrical checks); its area is the standard-cell area after the ECO.
 
 ``runs/signoff.csv`` holds the main figures of run 008, written by the
 sign-off command (``make signoff SIGNOFF_FLAGS=--record``); it is not

@@ -13,88 +13,81 @@ and a re-slicer back to framer bits. An APB3 port on its own clock reaches
 the registers and all eight SRAM macros. The design is about 32,700 logic
 cells at `METRIC_WIDTH` = 9.
 
-![Layout after routing, run 008](runs/images/008_layout_small.png)
+![Final layout of run 009, third pass](runs/images/009_pass3_layout_small.png)
 
 ## Status
 
-The design is **not signed off**. The first full pass (run 008) reached a
-routed database, a GDS and a complete `signoff run` in both modes, and that
-run fails on routing, timing and the items listed in `signoff/pending`.
-Synthesis to routing of run 008 ran on commit `3668139`, the final views on
-`5d18bdd`; the figures below are from that run. `make signoff` ended
-`8 passed, 2 failed` (the sign-off command and the clock-tree check).
+The design is **not signed off**. Run 009 (`runs/009_closure.rst`) takes the
+frozen design through a flow changed for each finding of the review of run
+008 (Crediton-TCM Design Review, section 3). Its third pass, in a fresh clone
+of commit `fc5b623` with the ECO of commit `eeeb251`, reached a routed,
+clean database: the sign-off command's routing, LVS, antenna and electrical
+checks pass on it, where run 008 failed all four. It still failed clock
+slew, shift-mode port skew and one setup path; the fixes are in commit
+`9d3b3e7`, whose closing run (`make signoff` in a fresh clone) had not
+finished when this README was written. The figures below are from the run
+named in each column.
 
-| Target | Specification | Measured (run 008) | Verdict |
-|---|---|---|---|
-| Testbench, 12 runs, RTL and both netlists | pass | bench 16 of 16 items, gatesim 24 of 24 | pass |
-| Symbol cadence | at most 587 cycles | 512 cycles | pass |
-| Receive latency | at most 260 cycles | 201 cycles | pass |
-| Coverage | 90% of lines and branches | 100% of lines and branches | pass |
-| Mutants | the command's bars | 29 of 30, 18 of 20 control (3 listed survivors) | pass |
-| Equivalence | final netlist equals RTL | `equiv` and `rtl` pass | pass |
-| Size | about 32,000 cells | 32,838 logic cells at synthesis, 41,159 placed cells after routing | pass |
-| Core clock, setup, slow corner with OCV | 8.51 ns, slack at least 0 | WNS -4.915 ns, 323 endpoints | **fail** |
-| Reset recovery, slow corner | slack at least 0 | WNS -1.252 ns, 157 endpoints | **fail** |
-| Hold, fast corner | slack at least 0 | WNS -0.016 ns, 1 endpoint (func and shift) | **fail** |
-| APB clock | 20 ns | met | pass |
-| Scan shift mode | 40 ns, 8 chains | setup met; hold as above; chains flushed by `make check-scan` | see hold |
-| Clock slew, typical corner | the command's 150 ps | 252.6 ps, 50 of 3,851 clock pins | **fail** |
-| Slew and capacitance, slow corner | Liberty limits | 411 pins over slew, 92 over capacitance | **fail** |
-| Outline | 1.25:1 at 52% | 1.2500:1 at 52.07%, die 1606.56 x 1285.20 um (2,064,751 um2) | pass |
-| Pin placement | buses north, control west | held by `make check-floorplan` | pass |
-| Routing layers | signals on Metal1 to Metal5 | pass; 72 router markers left | **fail** |
-| Antennas | clean | 1 net at a ratio of 215 (limit 200) | **fail** |
-| Static IR drop | at most 3% per rail | 0.057% worst (0.678 mV on VSS), 0.04% on VDD | pass |
-| Power at the workload | reported | 18.08 mW at the typical corner | reported |
-| DRC | clean | 0 violations (density not checked) | pass |
-| LVS | clean | 3 shorts, from the routing markers | **fail** |
-
+| Target | Specification | Run 008 | Run 009, third pass | Verdict (run 009) |
+|---|---|---|---|---|
+| Testbench, 12 runs, RTL | pass | 16 of 16 items | 16 of 16 items, with the spare-bit test (`make ci`, commit `eeeb251`) | pass |
+| Symbol cadence | at most 587 cycles | 512 cycles | 512 cycles | pass |
+| Receive latency | at most 260 cycles | 201 cycles | 201 cycles | pass |
+| Coverage | 90% of lines and branches | 100% | 100% (`make ci`) | pass |
+| Mutants | the command's bars | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (`make ci`) | pass |
+| Core clock setup, slow corner | 8.51 ns, slack at least 0 | -4.915 ns, 323 endpoints | -0.074 ns, 1 endpoint (`fft_valid` port path) | **fail** |
+| Reset recovery, slow corner | slack at least 0 | -1.252 ns, 157 endpoints | met | pass |
+| Hold, every mode and corner | slack at least 0 | -0.016 ns at fast | +0.032 ns worst (func fast) | pass |
+| Clock slew, typical corner | 150 ps | 252.6 ps, 50 pins | 411.9 ps, 33 pins (SRAM tap wires) | **fail** |
+| Port register skew, shift | 1.2 ns | met | 1.264 ns, 21 registers | **fail** |
+| Slew, capacitance, fanout | Liberty and SDC limits | 411 slew, 92 capacitance pins | none over | pass |
+| Router markers | 0 | 72 | 0 | pass |
+| LVS | clean | 3 shorts | clean | pass |
+| Antennas | clean | 1 net (ratio 215) | clean | pass |
+| DRC | clean | 0 (density not checked) | not yet run on run 009 | open |
+| Static IR drop, power | 3% per rail; reported | 0.057%; 18.08 mW | not yet run on run 009 | open |
+| Outline | at most 2,070,000 um2, 1.25:1 at 52% | 2,064,751 um2, 52.07% | 2,064,751 um2, 52.07% | pass |
+| Size | about 32,000 cells | 32,838 logic cells | 32,838 logic cells; 42,314 placed after the ECO | pass |
 
 RTL freeze: the RTL of commit `68f918d` is frozen (files under `rtl/`,
-unchanged since). Later RTL changes need a reason from a report, a review or
-a failing test.
+unchanged since). The tone-erasure revision is a patch on it (`eco/`).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), interface
-(`doc/interface.rst`), integration notes and review table
-(`doc/design_review.rst`); the bit-exact model and vectors; the RTL of every
-unit at full size; the testbench with its twelve runs, coverage and mutants;
-constraints for `func` and `shift`; the flow from synthesis to GDS with the
-hand-off views, and `make signoff`, which runs the sign-off command and the
-project's own checks.
+Closed: the specification, interface, integration notes and review table
+(`doc/`); the bit-exact model and vectors; the RTL of every unit; the
+testbench, coverage and mutants; constraints for `func` and `shift`; the
+flow from synthesis to GDS with the ECO stage and the hand-off views, and
+`make signoff`. Of the review findings of run 008: C1 (no overflow reaches
+detailed routing), C2 (margins at global route and an ECO stage that
+completes), C3 (a planned reset tree; recovery met), C5 (placement at
+density 0.50, timing driven) and C6 (diodes before detailed routing; the
+route stages now take about 40 minutes instead of 2 h 18 min).
 
-Open, with the next work for each (details in `runs/008_full_pass.rst`):
+Open:
 
-- Routing: the repair on global-route parasitics leaves some nets across
-  `u_feq` in the stored guides, the detailed router detours them and
-  shorts them to the macro's Metal4 supply pins, and the route stage checks
-  the overflow only before that repair. Most of the 72 remaining router
-  markers, the 3 LVS shorts and the worst setup paths come from these nets.
-  The route stage must check the overflow after the repair and route those
-  nets round the macro before detailed routing.
-- Timing: setup (-4.915 ns), reset recovery (-1.252 ns), slew and
-  capacitance fail on the routed database, and one hold path misses by
-  16 ps. The closure stage, which repairs timing on extracted parasitics
-  and reroutes, stops in `repair_timing` with `RSZ-0074` on the routed
-  database and has not completed a run, so the final views are taken from
-  the routed database (`FINAL_FROM=route`, the default for now).
-- Clock tree: 50 clock pins near `u_feq` exceed the command's 150 ps of
-  slew at the typical corner, and `make check-clock-tree` fails because
-  `u_txmap`'s clock pin is 0.072 ns after its earliest neighbouring flop.
-- Global routing leaves an overflow of 18 before detailed routing.
-- Antennas: one net over the ratio after the flow's two repair rounds.
-- The three mutant survivors change no behaviour that the specification
-  fixes and are listed in `runs/003_verification.rst`. The tone-erasure
-  revision follows base sign-off.
+- C4, the clock tree: clock slew and shift-mode port skew fail in the third
+  pass, from the SRAM clock taps. Commit `9d3b3e7` gives each SRAM clock pin
+  its own buffer; its closing run is in progress.
+- One setup port path (-0.074 ns) whose budget the flow computed before
+  reading the parasitics; fixed in `9d3b3e7`, not yet confirmed.
+- DRC, IR drop, power, equivalence and the project's layout checks have not
+  yet run on a layout of run 009.
+- The tone-erasure ECO: specification, model, vectors, RTL patch and
+  testbench are in; the physical ECO, its sign-off and the hand-off of both
+  revisions are open.
+- Weaknesses: the flow's global-route timing does not model the sign-off's
+  slow-corner capacitance, so the routed database needs an ECO of up to
+  0.65 ns; a second mutant draw (`--seed 2`) catches 23 of 30, with
+  survivors only in base logic; the hand-off views use one extraction at
+  every corner.
 
-## Tools
 ## Tools
 
 The project needs these tools, installed on the build machine: `signoff`
 (the project's sign-off, version 1.6d; only SIGNOFF PASS is signed off),
 Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator 5, Icarus Verilog,
-KLayout, the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow
+KLayout, `tclsh` (the standalone SDC writer of `make views`), the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow
 platform files in `$FLOW_HOME/platforms/ihp-sg13g2`. Python 3 with NumPy runs
 the model.
 
@@ -103,11 +96,12 @@ the model.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model self-test and vectors, `signoff run --only lock,design,bench,coverage,mutants`, `make ci-flow`, and the scan-shift and reset simulations of the placed netlist |
-| `make synth`, `floorplan`, `grid`, `place`, `cts`, `route`, `closure`, `final` | flow stages into `build/flow/<stage>/`, rerun when an input's content changes |
-| `make final FINAL_FROM=route` | the final views from the routed database, without the closure stage |
+| `make synth`, `floorplan`, `grid`, `place`, `cts`, `groute`, `droute`, `eco`, `final` | flow stages into `build/flow/<stage>/`, rerun when an input's content changes |
+| `make final FINAL_FROM=droute` | the final views from the routed database, without the ECO stage |
 | `make signoff` | the flow to GDS, the hand-off views (`make views`), `signoff run` and every check of the project's own; fails where one fails |
 | `make ci-flow` | flow through placement, then the floorplan, flow and SRAM-input checks and `signoff run --early` |
-| `make check-clock-tree`, `check-sram-hold`, `check-tm2`, `check-scan`, `check-xprop` | the project's own checks of the final layout and netlist (`checks/README.rst`) |
+| `make check-clock-tree`, `check-sram-hold`, `check-tm2`, `check-scan`, `check-xprop`, `check-views-sdc` | the project's own checks of the final layout, netlist and views (`checks/README.rst`) |
+| `make -f Makefile -f eco/eco.mk eco-rtl eco-tb` | the tone-erasure revision's RTL and testbench, patched into `build/eco/` |
 | `make congestion-map` | global-route congestion map of the survivor column |
 | `tb/run.sh` | builds the testbench once and runs every run of `design.json` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the vectors |
