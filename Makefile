@@ -249,7 +249,7 @@ check-scan: $(NETLIST)
 check-xprop: $(NETLIST)
 	checks/xprop.sh --netlist $(NETLIST) --work $(CHECKS)/xprop
 
-include checks/layout.mk checks/handoff.mk flow/congestion.mk
+include checks/layout.mk checks/handoff.mk flow/congestion.mk eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -60,3 +60,67 @@ eco-tb: eco-rtl
 	    bench["plusargs"] = [entry.replace("+then=spare_bits", "+then=erasure") for entry in bench["plusargs"]]; \
 	    open("$(ECO_RTL_DIR)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
 	@echo "eco-tb: $(ECO_RTL_DIR)/design.json runs the patched bench"
+
+# ----------------------------------------------------------------------------
+# Layout of the tone-erasure revision
+# ----------------------------------------------------------------------------
+# The patch is applied as a scripted netlist edit on the base revision's
+# routed database. BASE_DB, BASE_SPEF (with its _slow and _fast corner
+# files beside it) and SCAN_LIST name the base revision, ECO_OUT the folder
+# of the revision's layout.
+ECO_OUT       ?= build/eco/layout
+BASE_DB       ?= $(FLOW)/final/crediton_tcm.odb
+BASE_SPEF     ?= $(FLOW)/final/crediton_tcm.spef
+ECO_DB        ?= $(ECO_OUT)/crediton_tcm_eco.odb
+ECO_LIMIT     ?= 300
+ECO_TIMEOUT   ?= 14400
+ECO_SYNTH_DIR := build/eco/layout/synth
+
+.PHONY: eco-synth eco-layout eco-count eco-timing eco-signoff
+
+# Synthesis of the patched RTL, the reference for equivalence
+eco-synth: eco-rtl
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	STAGE_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_RTL_DIR)/design.json \
+	    $(YOSYS) -c flow/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/reports/cells.txt
+
+# The edit, legalisation of the new cells, routing of the touched nets,
+# fill, antennas and extraction, then the GDS as the final stage streams it
+eco-layout:
+	mkdir -p $(ECO_OUT)
+	rm -rf $(ECO_OUT)/reports $(ECO_OUT)/crediton_tcm_eco.*
+	@echo "== eco-layout ($(NUM_THREADS) threads) on $(BASE_DB), log in $(ECO_OUT)/eco_erasure.log"
+	@start=$$(date +%s); \
+	BASE_DB=$(BASE_DB) BASE_SPEF=$(BASE_SPEF) SCAN_LIST=$(SCAN_LIST) OUT_DIR=$(ECO_OUT) \
+	    timeout $(ECO_TIMEOUT) $(OPENROAD) flow/eco_erasure.tcl > $(ECO_OUT)/eco_erasure.log 2>&1 || \
+	    { tail -30 $(ECO_OUT)/eco_erasure.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_OUT)/runtime.txt
+	klayout -zz -r flow/stream.py \
+	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
+	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$$(echo $(KIT_LEFS))" -rd gds="$$(echo $(KIT_GDS))" \
+	    -rd def_file=$(ECO_OUT)/crediton_tcm_eco.def -rd top=crediton_tcm \
+	    -rd out=$(ECO_OUT)/crediton_tcm_eco.gds > $(ECO_OUT)/stream.log 2>&1 || { tail -20 $(ECO_OUT)/stream.log; exit 1; }
+	@head -2 $(ECO_OUT)/reports/eco_cells.txt
+	@cat $(ECO_OUT)/reports/timing_func.txt
+
+# Timing of both modes on the revision's own extraction
+eco-timing:
+	for mode in func shift; do \
+	    MODE=$$mode STAGE_DIR=$(ECO_OUT)/timing INPUT_DB=$(ECO_DB) \
+	        $(OPENROAD) flow/timing.tcl > $(ECO_OUT)/timing_$$mode.log 2>&1 || { tail -20 $(ECO_OUT)/timing_$$mode.log; exit 1; }; \
+	    cat $(ECO_OUT)/timing/reports/timing_$$mode.txt; \
+	done
+
+# Cells added and moved against the base revision. ECO_LIMIT=10 shows the
+# count fail.
+eco-count:
+	BASE_DB=$(BASE_DB) ECO_DB=$(ECO_DB) LIMIT=$(ECO_LIMIT) REPORT=$(ECO_OUT)/reports/eco_count.txt \
+	    $(OPENROAD) flow/eco_count.tcl
+
+# The revision's own sign-off, on the layout and synthesis as built by
+# eco-layout and eco-synth, with the patched bench
+eco-signoff: eco-tb
+	signoff run signoff/crediton_tcm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    -D base_db=$(BASE_DB) -D eco_out=$(ECO_OUT) --out build/signoff/crediton_tcm_eco

@@ -1,0 +1,83 @@
+# ============================================================================
+# eco_count.tcl  ECO cells added and moved against the base
+# ============================================================================
+set limit [expr {[info exists ::env(LIMIT)] && $::env(LIMIT) ne "" ? $::env(LIMIT) : 300}]
+set report_file $::env(REPORT)
+
+proc read_block {path} {
+    if {![file readable $path]} { error "eco_count: cannot read $path" }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    if {[$db getChip] eq "NULL"} { error "eco_count: $path holds no design" }
+    return [[$db getChip] getBlock]
+}
+
+# Master, place and orientation of every cell, fill apart
+proc cell_table {block} {
+    set cells [dict create]
+    set fill [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set entry [list [$master getName] [$inst getLocation] [$inst getOrient]]
+        if {[$master isFiller] || [string match sg13g2_fill_* [$master getName]]} {
+            dict set fill [$inst getName] $entry
+        } else {
+            dict set cells [$inst getName] $entry
+        }
+    }
+    list $cells $fill
+}
+
+proc compare {base eco} {
+    set result [dict create added {} removed {} moved {} resized {}]
+    dict for {name entry} $eco {
+        if {![dict exists $base $name]} {
+            dict lappend result added $name
+            continue
+        }
+        lassign [dict get $base $name] master place orient
+        lassign $entry new_master new_place new_orient
+        if {$master ne $new_master} { dict lappend result resized $name }
+        if {$place ne $new_place || $orient ne $new_orient} { dict lappend result moved $name }
+    }
+    dict for {name entry} $base {
+        if {![dict exists $eco $name]} { dict lappend result removed $name }
+    }
+    return $result
+}
+
+lassign [cell_table [read_block $::env(BASE_DB)]] base_cells base_fill
+lassign [cell_table [read_block $::env(ECO_DB)]] eco_cells eco_fill
+set cells [compare $base_cells $eco_cells]
+set fill [compare $base_fill $eco_fill]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+# Fill is listed but not counted, because the fill step places it anew
+# around every new cell and it carries no logic.
+set changed [llength [lsort -unique [concat {*}[lmap kind {added moved resized} { dict get $cells $kind }]]]]
+set report [open $report_file w]
+puts $report [format "%-28s %8s %8s" "" cells fill]
+puts $report [format "%-28s %8d %8d" "in the base database" [dict size $base_cells] [dict size $base_fill]]
+puts $report [format "%-28s %8d %8d" "in the ECO database" [dict size $eco_cells] [dict size $eco_fill]]
+foreach kind {added removed moved resized} {
+    puts $report [format "%-28s %8d %8d" $kind [llength [dict get $cells $kind]] [llength [dict get $fill $kind]]]
+}
+puts $report [format "%-28s %8d" "added, moved or resized" $changed]
+puts $report [format "%-28s %8d" "limit" $limit]
+foreach kind {added removed moved resized} {
+    puts $report "\n$kind:"
+    foreach name [lsort [dict get $cells $kind]] {
+        puts $report [format "  %-56s %s" $name [lindex [expr {$kind eq "removed" ? [dict get $base_cells $name] : [dict get $eco_cells $name]}] 0]]
+    }
+}
+close $report
+
+set summary "[llength [dict get $cells added]] added, [llength [dict get $cells moved]] moved,\
+    [llength [dict get $cells resized]] resized, [llength [dict get $cells removed]] removed (fill not counted)"
+if {$changed > $limit} {
+    puts "eco_count: FAIL, $changed cells added, moved or resized against a limit of $limit: $summary"
+    exit 1
+}
+puts "eco_count: PASS, $changed cells added, moved or resized, limit $limit: $summary"
