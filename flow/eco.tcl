@@ -41,6 +41,20 @@ set misses [expr {[sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -
                   [sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0}]
 set antennas [check_antennas -report_file $stage_dir/reports/antenna_before.txt]
 
+# Register clock pins whose slew at the slow corner stands for more than the
+# sign-off's 150 ps at the typical corner. The tree builder hangs flops on
+# branch nets as if the macros were not there, and in run 009 such wires ran
+# round the survivor column (432 ps at u_surv0.men_q at the typical corner).
+# The flops of each such net that lie together get a buffer beside them, so
+# that the long wire ends on a buffer input.
+set clock_slew_limit 0.17
+set slow_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+    if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_sinks $pin }
+}
+puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
+
 # SRAM pins over limits of the macros' own, tighter than the flow's: an input
 # slew of 0.595 ns and an output load of 64 fF at the slow corner. Delay
 # cells beside the inputs and long read buses in the channels broke them in
@@ -76,8 +90,8 @@ set_max_capacitance 10.0 [current_design]
 flow_limits
 puts "eco: [llength $slow_inputs] SRAM inputs over $macro_slew_limit ns, [llength $loaded_outputs] outputs over $macro_load_limit pF"
 
-if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs]} {
-    puts "eco: no timing miss, antenna violation or SRAM pin over its limit, database unchanged"
+if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks]} {
+    puts "eco: no timing miss, antenna violation, slow clock pin or SRAM pin over its limit, database unchanged"
     write_db $stage_dir/$design_name.odb
     foreach suffix {"" _slow _fast} {
         file copy -force [file rootname $::env(INPUT_SPEF)]$suffix.spef $stage_dir/$design_name$suffix.spef
@@ -113,6 +127,37 @@ proc beside_macro_pin {pin} {
                  [$macro yMin] - [ord::microns_to_dbu 8.0] : [$macro yMax] + [ord::microns_to_dbu 8.0]}]
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
+# Slow clock pins of one net within 40 um of each other share a buffer
+set by_net [dict create]
+foreach pin $slow_sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend by_net [[$iterm getNet] getName] [list $x $y $pin]
+}
+set reach [ord::microns_to_dbu 40.0]
+set sink_buffers 0
+dict for {net_name sinks} $by_net {
+    while {[llength $sinks]} {
+        lassign [lindex $sinks 0] x0 y0
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            lassign $sink x y
+            if {abs($x - $x0) + abs($y - $y0) <= $reach && [llength $group] < 8} { lappend group $sink } else { lappend rest $sink }
+        }
+        set xs [lmap sink $group { lindex $sink 0 }]
+        set ys [lmap sink $group { lindex $sink 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $group { lindex $sink 2 }] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_sink_buffer -net_name clock_sink_net
+        incr sink_buffers
+        set sinks $rest
+    }
+}
+puts "eco: $sink_buffers buffers beside [llength $slow_sinks] slow clock pins"
+
 # Without names given, insert_buffer faults in naming the new cell.
 foreach pin $slow_inputs {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [beside_macro_pin $pin] \
