@@ -50,7 +50,7 @@ set antennas [check_antennas -report_file $stage_dir/reports/antenna_before.txt]
 set clock_slew_limit 0.17
 set slow_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_sinks $pin }
 }
 puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
