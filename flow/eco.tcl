@@ -55,6 +55,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
 
+# Clock gates whose own output is slow: the tree builder puts the root of a
+# gated tree at the centre of its flops, which can lie far from the gate. In
+# run 009 u_surv3's load gate drove 0.20 pF at 1.24 ns of slew, and its flops
+# were clocked 1.3 ns after the mean. Such a gate gets a buffer beside it.
+set gate_slew_limit 0.40
+set slow_gates {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GCLK"] {
+    if {[get_property $pin slew_max] > $gate_slew_limit} { lappend slow_gates $pin }
+}
+puts "eco: [llength $slow_gates] clock gates over $gate_slew_limit ns of slew"
+
 # SRAM pins over limits of the macros' own, tighter than the flow's: an input
 # slew of 0.595 ns and an output load of 64 fF at the slow corner. Delay
 # cells beside the inputs and long read buses in the channels broke them in
@@ -90,7 +101,8 @@ set_max_capacitance 10.0 [current_design]
 flow_limits
 puts "eco: [llength $slow_inputs] SRAM inputs over $macro_slew_limit ns, [llength $loaded_outputs] outputs over $macro_load_limit pF"
 
-if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks]} {
+if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
+    ![llength $slow_gates]} {
     puts "eco: no timing miss, antenna violation, slow clock pin or SRAM pin over its limit, database unchanged"
     write_db $stage_dir/$design_name.odb
     foreach suffix {"" _slow _fast} {
@@ -127,6 +139,15 @@ proc beside_macro_pin {pin} {
                  [$macro yMin] - [ord::microns_to_dbu 8.0] : [$macro yMax] + [ord::microns_to_dbu 8.0]}]
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
+foreach pin $slow_gates {
+    set gate [sta::sta_to_db_inst [$pin instance]]
+    lassign [$gate getLocation] x y
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_gate_buffer -net_name clock_gate_net
+}
+
 # Slow clock pins of one net within 40 um of each other share a buffer
 set by_net [dict create]
 foreach pin $slow_sinks {
