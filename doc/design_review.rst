@@ -207,9 +207,11 @@ entered here with its fix in the flow and the run that shows it.
        one gate only.
      - The tap search traces neighbours through any depth of logic, as the
        check does; clock nets no longer detour over ``u_feq`` (C1).
-     - Run 009: open. The third pass still failed clock slew (411.9 ps,
-       SRAM tap wires loading tree nets); the taps now have buffers of
-       their own, and clock gates stay at their sinks.
+     - Run 009: clock gates stay at their sinks, SRAM taps have buffers of
+       their own, and the ECO buffers clock pins and gates that the tree
+       reaches over long wires; the closing run passes the sign-off's clock
+       checks (123.8 ps at the typical corner). The project's own check still
+       finds 7 SRAM clock pins over 150 ps at the fast corner.
    * - C5
      - medium
      - Placement bunched cells: at a density target of 0.60 and without

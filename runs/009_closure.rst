@@ -153,3 +153,148 @@ while the sign-off reads them first. Both now read the parasitics first
 .. figure:: images/009_pass3_layout_small.png
 
    Final layout of the third pass, signal routing shown, power hidden.
+
+5 Closing run
+=============
+
+The closing run is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in a clone of the repository with an empty build
+folder, started on ``fc5b623``. The clone was brought forward twice, each
+time between stages and with ``git pull``, and make reran from the first
+stage whose inputs had changed: from the clock tree stage on ``9d3b3e7``
+(SRAM tap buffers, port budgets on parasitics), and from the ECO stage on
+``b3e38f9`` and ``878e3e2``. Synthesis, floorplan, grid and placement
+therefore come from ``fc5b623``, clock tree to detailed route from
+``9d3b3e7``, and the ECO, final and views from ``878e3e2``, whose stage
+inputs are the same for every stage; no stamp was set by hand. A sign-off run of ``9d3b3e7``
+passed 27 checks and failed only clocks (34 register clock pins over
+150 ps at the typical corner, the worst 432 ps at ``u_surv0.men_q``, whose
+branch net ran round the survivor column). The ECO now gives such pins a
+buffer beside them. The next sign-off run, of ``3b00ae9``, passed clock
+slew and failed only the shift-mode port skew (1.288 ns against 1.2):
+``u_surv3``'s load gate drove its tree root 0.20 pF away at 1.24 ns of slew.
+The ECO also buffers every clock gate whose output slew is over 0.40 ns, and
+the closing run is that of ``878e3e2``.
+
+.. table:: Closing run, flow figures
+
+   ==================================  ==========================================
+   Item                                Value
+   ==================================  ==========================================
+   placement, slack after repair       +0.213 ns (placement parasitics)
+   reset tree                          2,978 sinks, 585 buffers in 4 levels
+   clock tree, slack after repair      +0.131 ns setup, +0.058 ns hold
+   first global route                  overflow 0; -3.025 ns before repair
+   last global route                   overflow 0
+   detailed route                      0 markers after 8 passes; 110 antenna
+                                       nets, 8 after one round
+   routed, nominal extraction          -0.772 ns setup, -0.070 ns fast hold
+   ECO input, corner extraction        -1.425 ns setup, -0.041 ns fast hold
+   ECO, round 1 (func)                 40 SRAM input and 46 output buffers,
+                                       27 clock pin and 2 clock gate buffers,
+                                       216 cells, 413 nets
+   ECO, round 2 (shift)                25 cells, 50 nets
+   ECO, round 3 (func)                 4 cells, 8 nets
+   final, func                         +0.066 ns setup, +0.171 / +0.030 ns hold
+   final, shift                        +4.172 ns setup, +0.174 / +0.031 ns hold
+   ==================================  ==========================================
+
+.. table:: Stage run times at 8 threads
+
+   ==========  ========
+   Stage       Time
+   ==========  ========
+   synthesis   40 s
+   floorplan   2 s
+   grid        1 s
+   placement   248 s
+   clock tree  48 s
+   groute      447 s
+   droute      2,250 s
+   ECO         787 s
+   final       4 s
+   ==========  ========
+
+.. figure:: images/009_layout.png
+
+   Final layout of the closing run, signal routing shown, power hidden.
+
+6 Sign-off
+==========
+
+The closing run's ``signoff run`` ended:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 1126 s
+   SIGNOFF PASS crediton_tcm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's own
+folder; ``signoff lock`` in the project passes.
+
+.. table:: Timing of the closing run (the sign-off's extraction, 5% OCV)
+
+   ======  ======  ==========  =========
+   Mode    Corner  Setup (ns)  Hold (ns)
+   ======  ======  ==========  =========
+   func    slow    +0.066      +0.171
+   func    typ     +1.904      +0.086
+   func    fast    +2.794      +0.030
+   shift   slow    +4.172      +0.174
+   shift   typ     +5.995      +0.095
+   shift   fast    +6.962      +0.031
+   ======  ======  ==========  =========
+
+.. table:: Other figures of the closing run
+
+   ========================================  ==========================================
+   Figure                                    Value
+   ========================================  ==========================================
+   recovery and removal                      met at every corner (slack check)
+   clock slew, typical corner                123.8 ps
+   clock latency and skew, slow corner       2.745 ns and 1.242 ns
+   port register skew                        0.883 ns, within the bounds
+   DRC, router markers, LVS, antennas        0, 0, clean, clean
+   static IR drop, VDD and VSS               0.654 mV (0.05%) and 0.733 mV (0.06%)
+   power at the workload, typical corner     18.62 mW (clock 7.46, macros 3.90)
+   die and core area                         2,064,751 um2 and 1,998,014 um2
+   utilization at the floorplan              52.07%
+   cells                                     32,830 logic cells; 42,289 placed,
+                                             640,744 um2 (61.2%)
+   bench, gatesim, coverage, mutants         16 of 16, 24 of 24, 100%, 96.7% and 90%
+   ========================================  ==========================================
+
+``runs/signoff.csv`` holds the main figures of this run, written by the
+command with ``--record``.
+
+7 Project checks and what is left
+=================================
+
+``make signoff`` ended ``9 passed, 1 failed``. The floorplan, free-sink,
+SRAM-input, SRAM-hold, TopMetal2, TopMetal2-case, scan and four-state checks
+and the standalone-SDC comparison passed. ``check-clock-tree`` failed:
+
+.. code-block:: text
+
+   corner   pins      max over limit   worst pin
+   slow     3934    0.380 20           u_surv1.u_macro/A_CLK
+   fast     3934    0.230 7            u_surv1.u_macro/A_CLK
+   FAIL 7 clock pins over 0.150 ns slew at the fast corner, worst 0.230 at u_surv1.u_macro/A_CLK
+
+The seven pins are SRAM clock pins at the ends of their tap wires. The
+sign-off's clock-slew item covers the register clock pins and passes, and
+the SRAM pins' own Liberty limit passes in the electrical check, so the miss
+is against the project's own, stricter bound; it stands in
+``signoff/pending``. The SRAM clock advance lies between 0.181 and 0.539 ns
+on every macro.
+
+Not done in this run: the global route stage does not model the sign-off's
+slow-corner capacitance, so the ECO had 1.4 ns of setup to recover; the
+clock tree builder does not see the macros, and the ECO mends the branches
+that it runs round them with buffers instead; the hand-off views use one
+extraction at every corner.

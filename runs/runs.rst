@@ -29,6 +29,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    009a  76f93b0  ECO, first version       -0.386    -10.19    -0.484  0 (GR)    0    631,535
    009b  bd32797  ECO                      +0.240    0         +0.030  0 (GR)    0    n/a
    009c  eeeb251  final, sign-off subset   -0.074    -0.074    +0.032  0 (GR)    0    640,737
+   009   878e3e2  GDS, SIGNOFF PASS        +0.066    0         +0.030  0 (GR)    0    640,744
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -48,6 +49,6 @@ of 009b the flow's after its ECO, and that of 009c the sign-off command's
 (a run of its placement, antenna, parasitics, routing, LVS, slack, clocks
 and electrical checks); its area is the standard-cell area after the ECO.
 
-``runs/signoff.csv`` holds the main figures of run 008, written by the
+``runs/signoff.csv`` holds the main figures of run 009's closing run, written by the
 sign-off command (``make signoff SIGNOFF_FLAGS=--record``); it is not
 edited by hand.

@@ -1,16 +1,16 @@
 name,figure,value
 crediton_tcm,bench_rx_latency_cycles,201
 crediton_tcm,bench_symbol_cycles,512
-crediton_tcm,cell_area_um2,626572
+crediton_tcm,cell_area_um2,640744
 crediton_tcm,core_area_um2,1.99801e+06
 crediton_tcm,die_area_um2,2.06475e+06
 crediton_tcm,excepted_endpoints,2062
 crediton_tcm,exceptions,16
-crediton_tcm,hold_slack_ns,-0.01606
+crediton_tcm,hold_slack_ns,0.030025
 crediton_tcm,max_delays_ns,8.51
 crediton_tcm,period_ns,8.51
-crediton_tcm,power_mw,18.0804
-crediton_tcm,setup_slack_ns,-4.91483
+crediton_tcm,power_mw,18.6159
+crediton_tcm,setup_slack_ns,0.065937
 crediton_tcm,synth_cells,41123
 crediton_tcm,timed_endpoints,22759
-crediton_tcm,wire_length_um,2.69936e+06
+crediton_tcm,wire_length_um,2.74277e+06
