@@ -30,6 +30,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    009b  bd32797  ECO                      +0.240    0         +0.030  0 (GR)    0    n/a
    009c  eeeb251  final, sign-off subset   -0.074    -0.074    +0.032  0 (GR)    0    640,737
    009   878e3e2  GDS, SIGNOFF PASS        +0.066    0         +0.030  0 (GR)    0    640,744
+   010   878e3e2  tone-erasure ECO         +0.066    0         +0.030  n/a       0    85 cells added
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and

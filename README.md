@@ -69,10 +69,13 @@ Open:
 
 - The project's clock-tree check on the SRAM clock pins (7 pins at up to
   0.230 ns at the fast corner), listed in `signoff/pending`.
-- The tone-erasure revision: its ECO has run on the signed-off base
-  database (85 cells added, none moved) and its sign-off figures are in
-  `runs/010_tone_erasure.rst` where that run finished; the hand-off of both
-  revisions and release 1.0 are open.
+- The tone-erasure revision (`runs/010_tone_erasure.rst`): its ECO ran on
+  the signed-off base database with 85 cells added and none moved, and its
+  own sign-off passed 29 checks, equivalence, frozen items and slack among
+  them; it failed only `record`, because `runs/signoff.csv` had no row for
+  the revision yet, and a run with `--record` was started for it. The
+  revision is not part of `make signoff`, its hand-off views are not built,
+  and release 1.0 is open.
 - Weaknesses: the flow's global-route timing does not model the sign-off's
   slow-corner capacitance, so the routed database needs an ECO of up to
   1.4 ns; the clock tree builder does not see the macros, and the ECO
