@@ -69,6 +69,17 @@ but ``record``, which asks for the revision's figures in
    PASS  goals        4 of 4 items passed
    SIGNOFF FAIL crediton_tcm_eco (not signed off): 29 passed; failed: record
 
+A second run with ``SIGNOFF_FLAGS=--record`` ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1115 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS crediton_tcm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its rows in ``runs/signoff.csv`` are those that the command wrote in the
+clone of that run, added beside the base revision's rows of run 009.
+
 The sign-off counted 85 cells added and none moved, resized or removed,
 within the goal of 300, and 239 nets rerouted.
 
@@ -95,5 +106,4 @@ gate-level simulation and mutants of the sign-off passed on it. The scan
 shift check (``make check-scan``) ran on the ECO netlist of a development
 copy only, not on this run's; the flags join core_clk chains 0 to 2. The
 hand-off views of the revision, its run from ``make signoff`` and release
-1.0 are not done. The revision's first sign-off run failed only ``record``;
-the second run, with ``--record``, is described in the README.
+1.0 are not done.

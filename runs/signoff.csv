@@ -14,3 +14,19 @@ crediton_tcm,setup_slack_ns,0.065937
 crediton_tcm,synth_cells,41123
 crediton_tcm,timed_endpoints,22759
 crediton_tcm,wire_length_um,2.74277e+06
+crediton_tcm_eco,bench_rx_latency_cycles,201
+crediton_tcm_eco,bench_symbol_cycles,512
+crediton_tcm_eco,cell_area_um2,642080
+crediton_tcm_eco,core_area_um2,1.99801e+06
+crediton_tcm_eco,die_area_um2,2.06475e+06
+crediton_tcm_eco,eco_cells_changed,85
+crediton_tcm_eco,excepted_endpoints,2062
+crediton_tcm_eco,exceptions,16
+crediton_tcm_eco,hold_slack_ns,0.030464
+crediton_tcm_eco,max_delays_ns,8.51
+crediton_tcm_eco,period_ns,8.51
+crediton_tcm_eco,power_mw,18.6236
+crediton_tcm_eco,setup_slack_ns,0.065835
+crediton_tcm_eco,synth_cells,41189
+crediton_tcm_eco,timed_endpoints,22783
+crediton_tcm_eco,wire_length_um,2.74817e+06

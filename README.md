@@ -17,8 +17,9 @@ cells at `METRIC_WIDTH` = 9.
 
 ## Status
 
-The base revision is **signed off**: `make signoff` in a fresh clone, on
-commit `878e3e2`, ended `SIGNOFF PASS crediton_tcm: 28 passed` (run 009,
+The base revision and the tone-erasure revision are **signed off** by the
+sign-off command (run 010 for the latter). For the base, `make signoff` in
+a fresh clone, on commit `878e3e2`, ended `SIGNOFF PASS crediton_tcm: 28 passed` (run 009,
 `runs/009_closure.rst`). Of the project's own checks in the same run, 9
 passed and one failed: `check-clock-tree` finds 7 SRAM clock pins over
 150 ps of slew at the fast corner (worst 0.230 ns), a bound that the project
@@ -69,13 +70,12 @@ Open:
 
 - The project's clock-tree check on the SRAM clock pins (7 pins at up to
   0.230 ns at the fast corner), listed in `signoff/pending`.
-- The tone-erasure revision (`runs/010_tone_erasure.rst`): its ECO ran on
-  the signed-off base database with 85 cells added and none moved, and its
-  own sign-off passed 29 checks, equivalence, frozen items and slack among
-  them; it failed only `record`, because `runs/signoff.csv` had no row for
-  the revision yet, and a run with `--record` was started for it. The
-  revision is not part of `make signoff`, its hand-off views are not built,
-  and release 1.0 is open.
+- The tone-erasure revision (`runs/010_tone_erasure.rst`) is signed off by
+  its own configuration (`SIGNOFF PASS crediton_tcm_eco: 29 passed`, with
+  `--record`): its ECO ran on the signed-off base database with 85 cells
+  added and none moved, and equivalence, the frozen items and slack at every
+  corner pass. It was run with the `eco-*` targets, not yet by
+  `make signoff`; its hand-off views are not built, and release 1.0 is open.
 - Weaknesses: the flow's global-route timing does not model the sign-off's
   slow-corner capacitance, so the routed database needs an ECO of up to
   1.4 ns; the clock tree builder does not see the macros, and the ECO
