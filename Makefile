@@ -255,12 +255,15 @@ include checks/layout.mk checks/handoff.mk flow/congestion.mk eco/eco.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 # The flow to GDS and the hand-off views, the sign-off command, and the
-# project's own checks on the final layout and netlist. Every step runs, and
-# the target fails when any one of them failed.
+# project's own checks on the final layout and netlist; then the same for the
+# tone-erasure revision, built on that layout (eco/eco.mk). Every step runs,
+# and the target fails when any one of them failed.
 FINAL_NETLIST  := $(FLOW)/final/crediton_tcm.v
 SIGNOFF_OUT    := build/signoff/crediton_tcm
 SIGNOFF_STEPS  := signoff-run check-floorplan check-free-sinks check-sram-inputs check-clock-tree \
-                  check-sram-hold check-tm2 check-tm2-cases check-scan check-xprop
+                  check-sram-hold check-tm2 check-tm2-cases check-scan check-xprop \
+                  eco-build eco-signoff-run eco-count eco-check-clock-tree eco-check-sram-hold eco-check-tm2 \
+                  eco-check-scan eco-check-xprop
 
 .PHONY: signoff signoff-run
 

@@ -25,11 +25,17 @@ VIEWS_CORNERS  := slow typ fast
 STANDALONE_SDC_DIR ?= $(VIEWS_DIR)
 SDC_TOLERANCE      ?= 0.001
 
+# The parasitics of a corner: the nominal extraction at the typical corner,
+# and the corner files beside it (NAME_slow.spef, NAME_fast.spef, with the
+# sign-off's corner capacitance) at the others. A missing file stops the
+# session.
+corner_spef = $(if $(VIEWS_SPEF),$$(if [ $$corner = typ ]; then echo $(VIEWS_SPEF); else echo $(basename $(VIEWS_SPEF))_$$corner.spef; fi))
+
 # One session of flow/views.tcl for $$mode and $$corner, in role $(1) with
 # the further settings $(2)
 views_session = log=$(VIEWS_LOGS)/$(1)_$${mode}_$${corner}.log; status=0; \
     NUM_THREADS=$(NUM_THREADS) ROLE=$(1) MODE=$$mode CORNER=$$corner INPUT_DB=$(VIEWS_DB) \
-    SPEF=$(VIEWS_SPEF) PARASITICS=$(PARASITICS) OUTPUT_DIR=$(VIEWS_DIR) \
+    SPEF=$(corner_spef) PARASITICS=$(PARASITICS) OUTPUT_DIR=$(VIEWS_DIR) \
     SLACK_FILE=$(VIEWS_LOGS)/slack_$(1)_$${mode}_$${corner}.txt $(2) \
         timeout $(VIEWS_TIMEOUT) $(OPENROAD) flow/views.tcl > $$log 2>&1 || status=$$?; \
     if [ $$status -eq 124 ]; then echo "views: $$log timed out after $(VIEWS_TIMEOUT) s"; fi; \
@@ -50,8 +56,7 @@ views: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_GDS) $(VIEWS_NETLIST)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/crediton_tcm.gds
 	cp $(VIEWS_NETLIST) $(VIEWS_DIR)/crediton_tcm.v
 	cp constraints/pin_order.cfg $(VIEWS_DIR)/crediton_tcm_pin_order.cfg
-	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS_DIR)/crediton_tcm_slow.spef)
-	$(if $(VIEWS_SPEF),for corner in typ fast; do ln -f $(VIEWS_DIR)/crediton_tcm_slow.spef $(VIEWS_DIR)/crediton_tcm_$$corner.spef; done)
+	$(if $(VIEWS_SPEF),for corner in $(VIEWS_CORNERS); do cp $(corner_spef) $(VIEWS_DIR)/crediton_tcm_$$corner.spef; done)
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/timing
 	$(MAKE) --no-print-directory check-views-sdc
 	echo "$$(( $$(date +%s) - $$(cat $(VIEWS_LOGS)/start.txt) )) s" | tee $(VIEWS_LOGS)/runtime.txt

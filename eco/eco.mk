@@ -124,3 +124,53 @@ eco-count:
 eco-signoff: eco-tb
 	signoff run signoff/crediton_tcm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    -D base_db=$(BASE_DB) -D eco_out=$(ECO_OUT) --out build/signoff/crediton_tcm_eco
+
+# ----------------------------------------------------------------------------
+# The revision inside make signoff
+# ----------------------------------------------------------------------------
+# The layout is stamped like a flow stage: it is built again when its
+# scripts or the base revision's final stage change, never for a date.
+ECO_LAYOUT_INPUTS := flow/eco_erasure.tcl flow/extraction.tcl flow/reports.tcl flow/stream.py $(COMMON_INPUTS) \
+                     constraints/func.sdc
+ECO_LAYOUT_KEY    := $(call digest,$(ECO_LAYOUT_INPUTS),$(FINAL_KEY))
+ECO_LAYOUT_STAMP  := build/eco/stamp-$(ECO_LAYOUT_KEY)
+ECO_VIEWS_DIR     := build/eco/views
+ECO_CHECKS        := build/eco/checks
+ECO_NETLIST       := $(ECO_OUT)/crediton_tcm_eco.v
+ECO_SPEF          := $(ECO_OUT)/crediton_tcm_eco.spef
+
+.PHONY: eco-build eco-views eco-signoff-run eco-check-clock-tree eco-check-sram-hold eco-check-tm2 \
+        eco-check-scan eco-check-xprop
+
+$(ECO_LAYOUT_STAMP): $(FINAL_STAMP)
+	rm -f build/eco/stamp-*
+	$(MAKE) --no-print-directory eco-layout
+	touch $@
+
+eco-views: $(ECO_LAYOUT_STAMP)
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_DB=$(ECO_DB) VIEWS_SPEF=$(ECO_SPEF) \
+	    VIEWS_GDS=$(ECO_OUT)/crediton_tcm_eco.gds VIEWS_NETLIST=$(ECO_NETLIST)
+
+# Synthesis of the patched RTL, the layout and the hand-off views
+eco-build: $(ECO_LAYOUT_STAMP)
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-views
+
+eco-signoff-run: eco-signoff
+
+eco-check-clock-tree:
+	$(MAKE) --no-print-directory check-clock-tree INPUT_DB=$(ECO_DB) SPEF=$(ECO_SPEF) LAYOUT_LOGS=$(ECO_CHECKS)
+
+eco-check-sram-hold:
+	$(MAKE) --no-print-directory check-sram-hold INPUT_DB=$(ECO_DB) SPEF=$(ECO_SPEF) LAYOUT_LOGS=$(ECO_CHECKS)
+
+eco-check-tm2:
+	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_OUT)/crediton_tcm_eco.gds TM2_WORK=$(ECO_CHECKS)/tm2
+
+# The chains as the ECO stitched them, and the four-state reset of the
+# patched RTL against the revision's netlist
+eco-check-scan:
+	checks/scan_shift.sh $(ECO_NETLIST) $(ECO_OUT)/scan_chains.txt $(ECO_CHECKS)/scan
+
+eco-check-xprop: eco-rtl
+	DESIGN_JSON=$(ECO_RTL_DIR)/design.json checks/xprop.sh --netlist $(ECO_NETLIST) --work $(ECO_CHECKS)/xprop

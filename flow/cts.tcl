@@ -157,6 +157,60 @@ proc tree_nets {root} {
     return $nets
 }
 
+# The wire from a tap to its macro cannot cross a macro on the routing
+# layers below the supply grid, so its length is measured round the macros:
+# a breadth-first search from the clock pin over a grid of squares that no
+# macro covers. In run 009 the reach was a straight distance, and the taps of
+# u_surv1, u_surv2 and u_surv3 lay north of u_surv3 with their pins on the
+# far side: the wires ran round the macros for up to 0.225 pF and reached the
+# pins at up to 0.380 ns of slew (slow), over the clock-tree check's 150 ps.
+set tap_grid [ord::microns_to_dbu 5.0]
+set die [$block getDieArea]
+set grid_columns [expr {[$die xMax] / $tap_grid + 1}]
+set grid_rows [expr {[$die yMax] / $tap_grid + 1}]
+set macro_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+proc grid_cell {x y} {
+    global tap_grid grid_columns
+    expr {($y / $tap_grid) * $grid_columns + $x / $tap_grid}
+}
+array set free {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $grid_columns} {incr column} { set free([expr {$row * $grid_columns + $column}]) 1 }
+}
+foreach box $macro_boxes {
+    for {set row [expr {[$box yMin] / $tap_grid}]} {$row <= [$box yMax] / $tap_grid} {incr row} {
+        for {set column [expr {[$box xMin] / $tap_grid}]} {$column <= [$box xMax] / $tap_grid} {incr column} {
+            unset -nocomplain free([expr {$row * $grid_columns + $column}])
+        }
+    }
+}
+# Route lengths in grid squares from the square in front of a pin
+proc route_lengths {start} {
+    global free grid_columns grid_rows
+    set lengths [dict create $start 0]
+    set front [list $start]
+    set step 0
+    while {[llength $front]} {
+        incr step
+        set next {}
+        foreach cell $front {
+            set column [expr {$cell % $grid_columns}]
+            set row [expr {$cell / $grid_columns}]
+            foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+                set c [expr {$column + $dc}]
+                set r [expr {$row + $dr}]
+                if {$c < 0 || $r < 0 || $c >= $grid_columns || $r >= $grid_rows} continue
+                set neighbour [expr {$r * $grid_columns + $c}]
+                if {![info exists free($neighbour)] || [dict exists $lengths $neighbour]} continue
+                dict set lengths $neighbour $step
+                lappend next $neighbour
+            }
+        }
+        set front $next
+    }
+    return $lengths
+}
+
 set cells [sta_cell_map]
 set reach [ord::microns_to_dbu $sram_tap_reach]
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -172,6 +226,10 @@ dict for {name root} $sram_clock_net {
     set pin_box [[$macro findITerm A_CLK] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$macro getBBox]
+    set front_y [expr {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ?
+                       [$macro_box yMin] - $tap_grid : [$macro_box yMax] + $tap_grid}]
+    set lengths [route_lengths [grid_cell $pin_x $front_y]]
 
     # A net is tapped beside one of its buffer inputs, so that pin's arrival
     # and place stand for the tap. Where no net within reach leads the
@@ -190,8 +248,12 @@ dict for {name root} $sram_clock_net {
                 set inst [$iterm getInst]
                 if {![dict exists $cells [$inst getName]]} continue
                 lassign [$inst getLocation] x y
-                if {abs($x - $pin_x) + abs($y - $pin_y) > $scale * $reach} continue
-                set arrival [expr {[pin_arrival $cells $inst [[$iterm getMTerm] getName] slow] + $tap_delay}]
+                set cell [grid_cell $x $y]
+                if {![dict exists $lengths $cell]} continue
+                set length [expr {([dict get $lengths $cell] + 1) * $tap_grid + abs($pin_y - $front_y)}]
+                if {$length > $scale * $reach} continue
+                set arrival [expr {[pin_arrival $cells $inst [[$iterm getMTerm] getName] slow] + $tap_delay +
+                                   $sram_tap_wire_delay * [ord::dbu_to_microns $length]}]
                 if {$arrival > $earliest - $sram_tap_margin} continue
                 set error [expr {abs($arrival - $target) + ($arrival < $earliest - $max_advance ? 10.0 : 0.0)}]
                 if {$error < $best_error} {
@@ -199,6 +261,7 @@ dict for {name root} $sram_clock_net {
                     set best_error $error
                     set best_arrival $arrival
                     set best_place [list $x $y]
+                    set best_length $length
                 }
             }
         }
@@ -214,12 +277,13 @@ dict for {name root} $sram_clock_net {
     [$buffer findITerm X] connect $tap_net
     [$macro findITerm A_CLK] connect $tap_net
     incr index
-    lappend taps [list $name [$best getName] [llength $neighbours] $best_arrival $earliest [tcl::mathfunc::max {*}$arrivals]]
+    lappend taps [list $name [$best getName] [llength $neighbours] [ord::dbu_to_microns $best_length] $best_arrival \
+        $earliest [tcl::mathfunc::max {*}$arrivals]]
 }
 set tap_report [open $stage_dir/reports/sram_taps.txt w]
-puts $tap_report [format "%-16s %-34s %5s %8s %8s %8s" macro "tree net" flops tap first last]
+puts $tap_report [format "%-16s %-34s %5s %8s %8s %8s %8s" macro "tree net" flops "wire um" tap first last]
 foreach tap $taps {
-    puts $tap_report [format "%-16s %-34s %5d %8.3f %8.3f %8.3f" {*}$tap]
+    puts $tap_report [format "%-16s %-34s %5d %8.1f %8.3f %8.3f %8.3f" {*}$tap]
 }
 close $tap_report
 estimate_parasitics -placement

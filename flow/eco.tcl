@@ -41,19 +41,36 @@ set misses [expr {[sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -
                   [sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0}]
 set antennas [check_antennas -report_file $stage_dir/reports/antenna_before.txt]
 
-# Register clock pins whose slew at the slow corner stands for more than the
-# sign-off's 150 ps at the typical corner. The tree builder hangs flops on
+# Register and clock-gate clock pins whose slew at the slow corner stands for
+# more than the sign-off's 150 ps at the typical corner. The tree builder hangs flops on
 # branch nets as if the macros were not there, and in run 009 such wires ran
 # round the survivor column (432 ps at u_surv0.men_q at the typical corner).
 # The flops of each such net that lie together get a buffer beside them, so
 # that the long wire ends on a buffer input.
+# Clock gates' own clock pins count as sinks too: in run 009 the tree hung
+# u_rx_bmu's metric gate, south of u_feq, on a leaf north of it, and its
+# clock pin saw 0.352 ns (slow) at the end of 0.27 pF of wire.
 set clock_slew_limit 0.17
 set slow_sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == CLK"]
+foreach pin [concat [all_registers -edge_triggered -clock_pins] $gate_clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_sinks $pin }
 }
 puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
+
+# SRAM clock pins over the same limit. The tap search in the clock-tree stage
+# measures its reach as a straight distance, so a tap can lie on the far side
+# of its macro: in run 009 u_surv1's tap wire ran round the macro for 0.225 pF
+# and reached A_CLK at 0.380 ns (slow) and 0.230 ns (fast), over the
+# clock-tree check's 150 ps. Each such pin gets a strong buffer in front of
+# it, so that the long wire ends on a buffer input.
+set slow_macro_clocks {}
+set macros [lmap cell [get_cells *.u_macro] { expr {[get_property $cell ref_name] in $sram_masters ? $cell : [continue]} }]
+foreach pin [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_macro_clocks $pin }
+}
+puts "eco: [llength $slow_macro_clocks] SRAM clock pins over $clock_slew_limit ns of slew"
 
 # Clock gates whose own output is slow: the tree builder puts the root of a
 # gated tree at the centre of its flops, which can lie far from the gate. In
@@ -102,7 +119,7 @@ flow_limits
 puts "eco: [llength $slow_inputs] SRAM inputs over $macro_slew_limit ns, [llength $loaded_outputs] outputs over $macro_load_limit pF"
 
 if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
-    ![llength $slow_gates]} {
+    ![llength $slow_gates] && ![llength $slow_macro_clocks]} {
     puts "eco: no timing miss, antenna violation, slow clock pin or SRAM pin over its limit, database unchanged"
     write_db $stage_dir/$design_name.odb
     foreach suffix {"" _slow _fast} {
@@ -180,6 +197,10 @@ dict for {net_name sinks} $by_net {
 puts "eco: $sink_buffers buffers beside [llength $slow_sinks] slow clock pins"
 
 # Without names given, insert_buffer faults in naming the new cell.
+foreach pin $slow_macro_clocks {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location [beside_macro_pin $pin] \
+        -buffer_name sram_clock_buffer -net_name sram_clock_net
+}
 foreach pin $slow_inputs {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [beside_macro_pin $pin] \
         -buffer_name sram_input_buffer -net_name sram_input_net

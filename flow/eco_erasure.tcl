@@ -4,7 +4,6 @@
 set input_db $::env(BASE_DB)
 source flow/load.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $rc_script
 source flow/reports.tcl
 routing_model
@@ -19,8 +18,12 @@ set flop_suffix  {$_DFF_P_}
 # ----------------------------------------------------------------------------
 # Base timing
 # ----------------------------------------------------------------------------
+# The parasitics are read ahead of the constraints, whose port budgets count
+# from the mean clock arrival, as the sign-off reads them. The clock tree is
+# frozen, so the budgets hold for the edited layout too.
 source flow/extraction.tcl
 read_corner_spefs $::env(BASE_SPEF)
+read_sdc constraints/func.sdc
 stage_timing_report $report_dir/base func
 
 # ----------------------------------------------------------------------------

@@ -155,10 +155,14 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_split_buffer      sg13g2_buf_8
 
 # SRAM clock pins lead their earliest neighbouring flop at the slow corner by
-# about the advance, and by at least the margin
+# about the advance, and by at least the margin. The reach is a wire length
+# measured round the macros, and each micron of it adds the wire delay to a
+# tap's arrival (ns/um): in run 009, taps behind 800 to 1,060 um of wire
+# reached their macros 0.28 to 0.33 ns after the search's estimate.
 set sram_clock_advance    0.40
 set sram_tap_margin       0.05
 set sram_tap_reach        200.0
+set sram_tap_wire_delay   0.0003
 
 set cts_setup_margin      0.05
 set cts_hold_margin       0.06
