@@ -54,9 +54,12 @@ CTS_KEY       := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 GROUTE_KEY    := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY))
 DROUTE_KEY    := $(call digest,$(DROUTE_INPUTS),$(GROUTE_KEY))
 # One ECO round a mode in turn. Scan shift has hold paths of its own, from
-# the reset pins into their synchronisers, so it gets a round between two
-# functional ones.
-ECO_MODES     ?= func shift func
+# the reset pins into their synchronisers, so it gets a round between
+# functional ones. Each round's reroute can leave a small miss that only the
+# next round sees (-0.000 ns after the third round in a trial of run 011),
+# so a fourth, functional round follows; a round with nothing to do costs no
+# routing.
+ECO_MODES     ?= func shift func func
 ECO_KEY       := $(call digest,$(ECO_INPUTS),$(DROUTE_KEY) ECO_MODES=$(ECO_MODES))
 
 # The final views come from the ECO stage. FINAL_FROM=droute takes them from

@@ -106,7 +106,16 @@ foreach clock {core_clk apb_clk} {
 # figures are reported.
 puts [format "\nslew at the clock pins, ns, limit %.3f" $slew_limit]
 puts [format "%-6s %6s %8s %-12s %s" corner pins max "over limit" "worst pin"]
-set clock_sink_pins [concat $sink_pins $sram_pins]
+# The timer lists the SRAM clock pins among the register clock pins too, so
+# each pin is taken once (run 011 found run 009's count of 7 to hold three
+# SRAM pins twice).
+set clock_sink_pins {}
+set seen [dict create]
+foreach pin [concat $sink_pins $sram_pins] {
+    if {[dict exists $seen [get_full_name $pin]]} continue
+    dict set seen [get_full_name $pin] 1
+    lappend clock_sink_pins $pin
+}
 foreach {corner property} {slow slew_max fast slew_min} {
     set worst 0.0
     set worst_pin ""

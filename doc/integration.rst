@@ -29,9 +29,10 @@ the run that produced them.
 ---------
 
 ``make views`` writes the views below into ``build/flow/views/`` from the
-final database, its SPEF, GDS and netlist. Every timing view is written in an
-OpenROAD session of its own, with the Liberty of one corner loaded, on the
-SPEF of the final layout.
+final database, its SPEF files, GDS and netlist. Every timing view is written
+in an OpenROAD session of its own, with the Liberty and the SPEF of one
+corner loaded. ``make eco-views`` writes the same files for the tone-erasure
+revision into ``build/eco/views/``; ``make signoff`` builds both.
 
 .. table:: Hand-off views
 
@@ -44,9 +45,9 @@ SPEF of the final layout.
    ``crediton_tcm_slow.lib``            timing model, 1.08 V, 125 C
    ``crediton_tcm_typ.lib``             timing model, 1.20 V, 25 C
    ``crediton_tcm_fast.lib``            timing model, 1.32 V, -40 C (SRAMs -55 C)
-   ``crediton_tcm_slow.spef``           parasitics of the final layout
-   ``crediton_tcm_typ.spef``            the same file as ``crediton_tcm_slow.spef``
-   ``crediton_tcm_fast.spef``           the same file as ``crediton_tcm_slow.spef``
+   ``crediton_tcm_slow.spef``           parasitics of the final layout, capacitance x 1.12
+   ``crediton_tcm_typ.spef``            parasitics of the final layout, as extracted
+   ``crediton_tcm_fast.spef``           parasitics of the final layout, capacitance x 0.88
    ``crediton_tcm_func.sdc``            functional-mode constraints, standalone
    ``crediton_tcm_shift.sdc``           scan-shift constraints, standalone
    ``crediton_tcm_pin_order.cfg``       pin order, a copy of ``constraints/pin_order.cfg``
@@ -82,11 +83,12 @@ the block, which the block's own timing with the SDC's derates covers.
 --------------
 
 The kit's extraction rules for OpenRCX hold a single model, with no minimum or
-maximum RC. The flow therefore extracts the final layout once, and the three
-SPEF files are one extraction under three names. The models and reports of
-section 2.1 use that extraction at every corner. The sign-off extracts each
-corner itself with minimum and maximum RC, so its slack differs from the
-reports here, most at the slow corner (section 11).
+maximum RC. The flow extracts the final layout once and writes the slow and
+fast files from it with the capacitance unit scaled by 1.12 and 0.88, the
+scaling that the sign-off tool's own SPEF files of run 009 carry in their
+headers; resistance is not scaled. Each model and report of section 2.1 uses
+its own corner's file. The sign-off extracts each corner itself, so its slack
+can still differ from the reports here (section 11).
 
 2.4 Constraints
 ---------------

@@ -67,10 +67,42 @@ puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
 # it, so that the long wire ends on a buffer input.
 set slow_macro_clocks {}
 set macros [lmap cell [get_cells *.u_macro] { expr {[get_property $cell ref_name] in $sram_masters ? $cell : [continue]} }]
-foreach pin [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"] {
+set macro_clock_pins [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"]
+foreach pin $macro_clock_pins {
     if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_macro_clocks $pin }
 }
 puts "eco: [llength $slow_macro_clocks] SRAM clock pins over $clock_slew_limit ns of slew"
+
+# SRAM clocks too far ahead of their neighbouring flops. The specification
+# (section 11) clocks an SRAM up to about 0.6 ns ahead of its neighbours at
+# the slow corner, and the clock-tree check bounds the advance at 0.65 ns.
+# The tap search works on the tree as built, and later buffers on slow
+# clock pins delay the flops but not the taps: in run 011's first closing
+# attempt u_surv2's advance grew from the search's 0.454 ns to 0.795 ns.
+# Such a macro gets a buffer or delay cell in front of its clock pin, the
+# one whose advance, timed with the new cell, lands nearest the target.
+set advance_limit 0.60
+set advance_target 0.45
+set advance_cells [list sg13g2_buf_16 {*}$hold_delay_cells]
+proc sram_advance {cells macro} {
+    set arrivals [lmap inst [traced_neighbours $cells $macro] { pin_arrival $cells $inst CLK slow }]
+    if {![llength $arrivals]} { error "eco: no neighbouring flops of [$macro getName]" }
+    expr {[tcl::mathfunc::min {*}$arrivals] - [pin_arrival $cells $macro A_CLK slow]}
+}
+# The advance is a functional-mode figure: in shift mode the neighbours'
+# arrivals differ, and in run 011's trial a shift round found four macros
+# over the bound that the functional rounds had met.
+set cells [sta_cell_map]
+set early_macros {}
+set advance_pins [if {$mode eq "func"} { set macro_clock_pins } else { list }]
+foreach pin $advance_pins {
+    set macro [[sta::sta_to_db_pin $pin] getInst]
+    set advance [sram_advance $cells $macro]
+    if {$advance > $advance_limit} {
+        lappend early_macros $macro
+        puts [format "eco: %s clocked %.3f ns ahead of its first neighbour" [$macro getName] $advance]
+    }
+}
 
 # Clock gates whose own output is slow: the tree builder puts the root of a
 # gated tree at the centre of its flops, which can lie far from the gate. In
@@ -118,9 +150,43 @@ set_max_capacitance 10.0 [current_design]
 flow_limits
 puts "eco: [llength $slow_inputs] SRAM inputs over $macro_slew_limit ns, [llength $loaded_outputs] outputs over $macro_load_limit pF"
 
+# Weak buffers on long signal wires. The fanout trees that repair builds at
+# placement use single- and double-strength buffers, and detailed routing can
+# take their nets round a macro: in run 011's first closing attempt
+# fanout13984 (sg13g2_buf_1, south of u_feq) drove a load north of it over
+# 0.41 pF of wire, and its pins reached 2.69 ns of slew at the slow corner,
+# over the kit's 2.507 ns. A buffer whose net has a pin over this bound, 60%
+# of that limit, is resized to the strongest buffer; only its two nets are
+# routed again.
+set weak_slew_bound 1.5
+set weak_buffer_cell sg13g2_buf_8
+set weak_drivers [dict create]
+set_max_transition $weak_slew_bound [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set text [sta::redirect_string_end]
+flow_limits
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        if {![string match */* $name]} continue
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {^sg13g2_buf_(1|2|4)$} [[$driver getMaster] getName]]} {
+                dict set weak_drivers [$driver getName] $driver
+            }
+        }
+    } elseif {![regexp {^(|max \S+|Pin\s+Limit.*|-+)$} [string trim $line]]} {
+        error "eco: slew report line not understood: $line"
+    }
+}
+puts "eco: [dict size $weak_drivers] weak buffers on nets over $weak_slew_bound ns of slew"
+
 if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
-    ![llength $slow_gates] && ![llength $slow_macro_clocks]} {
-    puts "eco: no timing miss, antenna violation, slow clock pin or SRAM pin over its limit, database unchanged"
+    ![llength $slow_gates] && ![llength $slow_macro_clocks] && ![dict size $weak_drivers] && ![llength $early_macros]} {
+    puts "eco: no timing miss, antenna violation, slow clock pin, SRAM pin over its limit, early SRAM clock or weak buffer, database unchanged"
     write_db $stage_dir/$design_name.odb
     foreach suffix {"" _slow _fast} {
         file copy -force [file rootname $::env(INPUT_SPEF)]$suffix.spef $stage_dir/$design_name$suffix.spef
@@ -195,6 +261,37 @@ dict for {net_name sinks} $by_net {
     }
 }
 puts "eco: $sink_buffers buffers beside [llength $slow_sinks] slow clock pins"
+
+dict for {name driver} $weak_drivers {
+    replace_cell $name $weak_buffer_cell
+}
+
+# Each candidate cell is timed in front of the early macro's clock pin. The
+# new net has no parasitics yet, which suits a cell beside the pin.
+set index 0
+foreach macro $early_macros {
+    set pin [get_pins [$macro getName]/A_CLK]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location [beside_macro_pin $pin] \
+        -buffer_name sram_clock_delay_$index -net_name sram_clock_delay_net_$index
+    incr index
+    set clock_net [[$macro findITerm A_CLK] getNet]
+    set delay_cell [lindex [lmap iterm [$clock_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set best ""
+    set best_error 1e9
+    foreach master $advance_cells {
+        replace_cell [$delay_cell getName] $master
+        set cells [sta_cell_map]
+        set advance [sram_advance $cells $macro]
+        set error [expr {abs($advance - $advance_target) + ($advance < 0.1 || $advance > $advance_limit ? 10.0 : 0.0)}]
+        puts [format "eco: %s behind %s, advance %.3f ns" [$macro getName] $master $advance]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell [$delay_cell getName] $best
+    puts "eco: [$macro getName] clocked through [$delay_cell getName] ($best)"
+}
 
 # Without names given, insert_buffer faults in naming the new cell.
 foreach pin $slow_macro_clocks {

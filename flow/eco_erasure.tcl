@@ -106,21 +106,49 @@ proc is_repeater {inst} {
     regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
-# A load is on the scan path when it is a scan input, or a repeater whose
-# loads are all on the scan path.
-proc on_scan_path {iterm} {
+# What a load leads to: a scan input ("scan"), a data input ("data"), or,
+# through a repeater, both ("mixed"). A scan output port counts as scan.
+proc path_kind {iterm} {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
-    if {![is_repeater $inst]} { return 0 }
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return scan }
+    if {![is_repeater $inst]} { return data }
     set output [pin_net $inst X]
-    set scan [llength [$output getBTerms]]
-    set data 0
+    set kinds [dict create]
+    if {[llength [$output getBTerms]]} { dict set kinds scan 1 }
     foreach load [$output getITerms] {
-        if {![$load isInputSignal]} continue
-        if {[on_scan_path $load]} { incr scan } else { incr data }
+        if {[$load isInputSignal]} { dict set kinds [path_kind $load] 1 }
     }
-    if {$scan && $data} { error "eco_erasure: [$inst getName] drives both scan and data loads" }
-    expr {$scan > 0}
+    if {[dict exists $kinds mixed] || [dict size $kinds] > 1} { return mixed }
+    if {![dict size $kinds]} { error "eco_erasure: [$inst getName] drives nothing" }
+    lindex [dict keys $kinds] 0
+}
+
+# A load is on the scan path when it leads to scan inputs only.
+proc on_scan_path {iterm} {
+    expr {[path_kind $iterm] eq "scan"}
+}
+
+# Repeaters that serve the scan path and data loads, at any depth below the
+# net, hand their scan loads back to the source net, so that every repeater
+# serves one kind. The loads that move are kept for hold repair. In run 011
+# the base revision's repair had put fanout13453 behind another repeater of
+# a coset-distance register, serving both.
+proc unmix {net source} {
+    global edit_log hold_pins
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [path_kind $iterm] ne "mixed"} continue
+        set repeater [$iterm getInst]
+        set repeated [pin_net $repeater X]
+        if {[llength [$repeated getBTerms]]} { error "eco_erasure: [$repeater getName] drives a scan output and data loads" }
+        foreach load [$repeated getITerms] {
+            if {![$load isInputSignal] || [path_kind $load] ne "scan"} continue
+            $load disconnect
+            $load connect $source
+            lappend edit_log "[[$load getInst] getName]/[[$load getMTerm] getName] taken from [$repeater getName] to [$source getName]"
+            lappend hold_pins $load
+        }
+        unmix $repeated $source
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -199,23 +227,9 @@ for {set index 0} {$index < [llength $coset_flops]} {incr index} {
     set flop [find_inst "[bit u_rx_bmu.coset_distance $index]\$_DFF_PN0_"]
     set register_out [pin_net $flop Q]
 
-    # A repeater that serves the scan path and data loads hands the scan
-    # path back to Q, so that the repeater can move behind the gate.
-    foreach iterm [$register_out getITerms] {
-        if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
-        set repeated [pin_net [$iterm getInst] X]
-        set scan_loads [lmap load [$repeated getITerms] {
-            expr {[$load isInputSignal] && [on_scan_path $load] ? $load : [continue]}
-        }]
-        if {[llength $scan_loads] && [input_loads $repeated] > [llength $scan_loads]} {
-            foreach load $scan_loads {
-                $load disconnect
-                $load connect $register_out
-                lappend edit_log "[[$load getInst] getName]/[[$load getMTerm] getName] taken from [[$iterm getInst] getName] to [$flop getName]/Q"
-                lappend hold_pins $load
-            }
-        }
-    }
+    # Repeaters that serve the scan path and data loads hand the scan path
+    # back to Q, so that they can move behind the gate.
+    unmix $register_out $register_out
 
     # Data loads move behind the gate, the scan path stays on Q.
     set moved [lmap iterm [$register_out getITerms] {
@@ -367,6 +381,7 @@ foreach stage {map error distance} {
         set successor [find_inst [lindex $scan_list $best+1 2]]
 
         set previous_out [pin_net $previous Q]
+        unmix $previous_out $previous_out
         set scan_load ""
         foreach iterm [$previous_out getITerms] {
             if {[$iterm isInputSignal] && [on_scan_path $iterm]} { set scan_load $iterm }

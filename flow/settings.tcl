@@ -206,7 +206,9 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 # Repair on the flow's extraction of the routed layout, then detailed
 # routing of the touched nets only. The hold margin covers the step from
-# the flow's extraction to the sign-off's.
-set eco_setup_margin      0.05
+# the flow's extraction to the sign-off's. The setup margin covers the
+# reroute of the touched nets after the repair: at 0.05 ns, a trial of run
+# 011 ended at -0.010 ns in the sign-off's slow corner.
+set eco_setup_margin      0.10
 set eco_hold_margin       0.03
 set eco_end_iteration     12
