@@ -206,12 +206,19 @@ entered here with its fix in the flow and the run that shows it.
        ``u_txmap`` tap late, since the tap search traced neighbours through
        one gate only.
      - The tap search traces neighbours through any depth of logic, as the
-       check does; clock nets no longer detour over ``u_feq`` (C1).
+       check does; clock nets no longer detour over ``u_feq`` (C1). Since
+       run 011 the search measures a tap's wire as a route round the
+       macros, the ECO buffers slow clock-gate clock pins as it does
+       register clock pins, and it holds each SRAM's advance within 0.60 ns
+       with a buffer or delay cell at the macro's clock pin.
      - Run 009: clock gates stay at their sinks, SRAM taps have buffers of
        their own, and the ECO buffers clock pins and gates that the tree
        reaches over long wires; the closing run passes the sign-off's clock
-       checks (123.8 ps at the typical corner). The project's own check still
-       finds 7 SRAM clock pins over 150 ps at the fast corner.
+       checks (123.8 ps at the typical corner), but the project's own check
+       finds 4 clock pins over 150 ps at the fast corner (three SRAM taps
+       behind their macros, a gate behind ``u_feq``). Run 011: the check
+       passes on both revisions, worst clock-pin slew 0.102 ns at the fast
+       corner and SRAM advances of 0.309 to 0.535 ns.
    * - C5
      - medium
      - Placement bunched cells: at a density target of 0.60 and without

@@ -363,109 +363,118 @@ listed below.
    sign-off                            its own configuration with the same limits
    ==================================  ================================================
 
-No layout of the tone-erasure revision exists yet. Its figures are listed
-below and stay open until its run.
+Both revisions are built by ``make signoff`` from one clean checkout: the
+base revision to GDS, then the change as a scripted ECO on the base
+revision's final database (``flow/eco_erasure.tcl``), with the hand-off views
+of each. In run 011 the ECO added 85 cells and moved none: the six flag
+flops on free sinks of the BMU's map, error and distance leaves, joined to
+``core_clk`` chains, one gate per coset-distance bit, the one-bit-load
+detection, buffers at ``u_rxmap``'s spare-bit outputs and delay cells for
+hold. Its figures are listed below with the base revision's.
 
-.. table:: Figures of the tone-erasure revision
+.. table:: Figures of the two revisions (run 011)
 
-   ===========================================  ==========  ==========
-   Figure                                       Limit       Value
-   ===========================================  ==========  ==========
-   cells added or moved                         300         open
-   flops added                                  6 planned   open
-   scan chain lengths                                       open
-   setup and hold slack, every mode and corner  0 ns        open
-   power at the workload, typical corner                    open
-   static IR drop, worst rail                   3%          open
-   equivalence to the changed RTL               proved      open
-   ===========================================  ==========  ==========
+   ===========================================  ==========  ===============  ===============
+   Figure                                       Limit       Base             Tone erasure
+   ===========================================  ==========  ===============  ===============
+   cells added or moved against the base        300         n/a              85 added, 0 moved
+   flops                                                    3,851            3,857
+   scan chain lengths, chains 0 to 3                        940 each         942, 941, 943, 940
+   setup slack, worst, sign-off                 0 ns        +0.040 ns        +0.045 ns
+   hold slack, worst, sign-off                  0 ns        +0.035 ns        +0.036 ns
+   power at the workload, typical corner                    18.60 mW         18.61 mW
+   static IR drop, worst rail                   3%          0.051%           0.051%
+   equivalence to its own RTL                   proved      pass             pass
+   ===========================================  ==========  ===============  ===============
 
-11 Figures of run 008
+11 Figures of run 011
 =====================
 
-The figures in this section come from run 008, the first complete pass to
-GDS and sign-off (Run 008: First full pass to GDS and sign-off), which is
-not signed off. They will be replaced by the next complete run. The clock,
-timing and port figures were taken from ``make views`` on the final database
-of that run, with the flow's single extraction at every corner (section 2.3).
+The figures in this section come from run 011 (Run 011: Both revisions from
+one make signoff, and release 1.0), the run of release 1.0. The clock,
+timing and port figures were taken from ``make views`` and ``make eco-views``
+in that run, with each corner's SPEF file (section 2.3). The sign-off's own
+figures, on its own extraction, are in the README's table and
+``runs/signoff.csv``.
 
-The clock insertion delays are listed below, nominal and from a sharp edge
-at the clock pin, as in the timing models.
+The clock insertion delays of the base revision are listed below, nominal
+and from a sharp edge at the clock pin, as in the timing models. The
+tone-erasure revision's differ by at most 6 ps, with 3,766 registers on
+``core_clk``.
 
-.. table:: Clock insertion delay and skew, ns (run 008)
+.. table:: Clock insertion delay and skew, base revision, ns (run 011)
 
    ============  ===============  ======  ======  ======  ======  ======  =================
    Clock         Sinks            Corner  Min     Mean    Max     Skew    Pin capacitance
    ============  ===============  ======  ======  ======  ======  ======  =================
-   ``core_clk``  3,760 registers  slow    1.760   2.144   2.653   0.893   0.1782 pF
-   ``core_clk``  3,760 registers  typ     1.156   1.408   1.780   0.624   0.1804 pF
-   ``core_clk``  3,760 registers  fast    0.809   0.988   1.282   0.473   0.1830 pF
-   ``core_clk``  8 SRAMs          slow    1.199   1.665   1.939   0.740
-   ``core_clk``  8 SRAMs          typ     0.796   1.100   1.254   0.458
-   ``core_clk``  8 SRAMs          fast    0.570   0.785   0.903   0.334
-   ``apb_clk``   91 registers     slow    0.748   0.765   0.783   0.035   0.0652 pF
-   ``apb_clk``   91 registers     typ     0.483   0.496   0.509   0.026   0.0674 pF
-   ``apb_clk``   91 registers     fast    0.340   0.347   0.353   0.013   0.0700 pF
+   ``core_clk``  3,760 registers  slow    1.999   2.349   3.102   1.103   0.1395 pF
+   ``core_clk``  3,760 registers  typ     1.261   1.490   2.002   0.741   0.1302 pF
+   ``core_clk``  3,760 registers  fast    0.848   1.009   1.377   0.529   0.1213 pF
+   ``core_clk``  8 SRAMs          slow    1.571   1.774   2.033   0.462
+   ``core_clk``  8 SRAMs          typ     0.991   1.123   1.289   0.297
+   ``core_clk``  8 SRAMs          fast    0.668   0.763   0.878   0.211
+   ``apb_clk``   91 registers     slow    0.740   0.745   0.749   0.009   0.0658 pF
+   ``apb_clk``   91 registers     typ     0.473   0.478   0.482   0.010   0.0644 pF
+   ``apb_clk``   91 registers     fast    0.321   0.329   0.334   0.012   0.0634 pF
    ============  ===============  ======  ======  ======  ======  ======  =================
 
 The early and late arrivals at the registers that the standalone SDCs take
 as reference are listed below. They include the SDC's ``sg13g2_buf_4`` on the
 clock pin and its derates, so they exceed the means of the table above.
 
-.. table:: Reference arrivals of the standalone SDCs, early / late, ns (run 008)
+.. table:: Reference arrivals of the standalone SDCs, early / late, ns (run 011)
 
-   ============  ===============  ===============  ===============
-   Clock         slow             typ              fast
-   ============  ===============  ===============  ===============
-   ``core_clk``  2.3203 / 2.5646  1.5006 / 1.6585  1.0338 / 1.1426
-   ``apb_clk``   0.8654 / 0.9565  0.5576 / 0.6163  0.3807 / 0.4207
-   ============  ===============  ===============  ===============
+   ============  ==========  ===============  ===============  ===============
+   Clock         Revision    slow             typ              fast
+   ============  ==========  ===============  ===============  ===============
+   ``core_clk``  base        2.4663 / 2.7260  1.5456 / 1.7082  1.0295 / 1.1379
+   ``core_clk``  erasure     2.4683 / 2.7281  1.5460 / 1.7087  1.0296 / 1.1380
+   ``apb_clk``   both        0.8473 / 0.9365  0.5364 / 0.5928  0.3587 / 0.3965
+   ============  ==========  ===============  ===============  ===============
 
 The worst slack of the ``core_clk`` path group is listed below for each mode
-and corner, with the number of failing endpoints.
+and corner. No endpoint fails in either revision.
 
-.. table:: Worst slack on the flow's extraction, ns (run 008)
+.. table:: Worst slack of core_clk on the flow's extraction, ns (run 011)
 
-   ======  ======  ====================  ===================
-   Mode    Corner  Setup                 Hold
-   ======  ======  ====================  ===================
-   func    slow    -3.715 (213 ends)     +0.043
-   func    typ     +0.940                +0.030
-   func    fast    +2.807                -0.044 (2 ends)
-   shift   slow    +21.370               +0.043
-   shift   typ     +24.592               +0.030
-   shift   fast    +26.425               -0.044 (2 ends)
-   ======  ======  ====================  ===================
+   ======  ======  =============  =============  ============  ============
+   Mode    Corner  Setup, base    Setup, ECO     Hold, base    Hold, ECO
+   ======  ======  =============  =============  ============  ============
+   func    slow    +0.040         +0.045         +0.154        +0.154
+   func    typ     +2.021         +2.019         +0.087        +0.087
+   func    fast    +2.796         +2.796         +0.035        +0.036
+   shift   slow    +22.964        +22.983        +0.167        +0.170
+   shift   typ     +25.730        +25.740        +0.108        +0.108
+   shift   fast    +27.226        +27.232        +0.035        +0.036
+   ======  ======  =============  =============  ============  ============
 
-Reset recovery misses by up to 0.584 ns at the slow corner in functional
-mode, and every other path group meets its checks. The sign-off of run 008,
-on its own extraction, reported a setup slack of -4.915 ns at the slow corner
-and a hold slack of -0.016 ns at the fast corner. The worst slack at the ports
-in functional mode is listed below, setup at the slow corner and hold at the
-fast corner.
+Reset recovery and removal are met at every corner (worst +2.155 ns and
++0.043 ns, base). The worst slack at the ports in functional mode is listed
+below, setup at the slow corner and hold at the fast corner.
 
-.. table:: Port slack, functional mode, ns (run 008)
+.. table:: Port slack, functional mode, ns (run 011)
 
-   ====================  ==============  ============
-   Interface             Setup, slow     Hold, fast
-   ====================  ==============  ============
-   FFT and IFFT buses    +0.150          +0.049
-   framer buses          +1.651          +0.069
-   control port          +6.804          +0.062
-   resets                +5.414          no check
-   scan ports            +1.639          +0.042
-   ====================  ==============  ============
+   ====================  =============  =============  ============  ============
+   Interface             Setup, base    Setup, ECO     Hold, base    Hold, ECO
+   ====================  =============  =============  ============  ============
+   FFT and IFFT buses    +0.268         +0.264         +0.092        +0.092
+   framer buses          +1.032         +1.030         +0.073        +0.073
+   control port          +7.073         +7.073         +0.059        +0.059
+   resets                +4.669         +4.667         no check      no check
+   scan ports            +2.366         +2.367         +0.066        +0.066
+   ====================  =============  =============  ============  ============
 
-The remaining figures of the run are listed below.
+The remaining figures of the base revision are listed below.
 
-.. table:: Other figures (run 008)
+.. table:: Other figures, base revision (run 011)
 
    ==========================================  ==============================================
    Figure                                      Value
    ==========================================  ==============================================
    scan chain lengths (``make check-scan``)    chains 0 to 3: 940 flops each; chains 4 to 7:
                                                23, 23, 22 and 23
-   power at the workload, typical corner       18.08 mW, about 15.1 mA at 1.20 V
-   static IR drop, worst rail                  0.057% (0.678 mV on ``VSS``), 0.04% on ``VDD``
-   standard cells after routing                41,159 cells, 626,572 um2
+   power at the workload, typical corner       18.60 mW, about 15.5 mA at 1.20 V
+   static IR drop                              0.051% (0.617 mV) on ``VSS``, 0.047%
+                                               (0.566 mV) on ``VDD``
+   standard cells after routing                42,413 cells, 641,929 um2
    ==========================================  ==============================================

@@ -31,6 +31,8 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    009c  eeeb251  final, sign-off subset   -0.074    -0.074    +0.032  0 (GR)    0    640,737
    009   878e3e2  GDS, SIGNOFF PASS        +0.066    0         +0.030  0 (GR)    0    640,744
    010   878e3e2  tone-erasure ECO         +0.066    0         +0.030  n/a       0    85 cells added
+   011a  def2520  GDS, SIGNOFF FAIL        +0.026    0         +0.032  0 (GR)    0    641,590
+   011   4ae4077  both revisions, PASS     +0.040    0         +0.035  0 (GR)    0    641,929
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -50,6 +52,12 @@ of 009b the flow's after its ECO, and that of 009c the sign-off command's
 (a run of its placement, antenna, parasitics, routing, LVS, slack, clocks
 and electrical checks); its area is the standard-cell area after the ECO.
 
-``runs/signoff.csv`` holds the main figures of run 009's closing run, written by the
-sign-off command (``make signoff SIGNOFF_FLAGS=--record``); it is not
-edited by hand.
+Run 011a is the first attempt of run 011 (record ``011_release.rst``): its
+sign-off failed on electrical limits only, and its tone-erasure edit did
+not complete. Run 011 built both revisions with one ``make signoff``; its
+timing is the sign-off command's for the base revision (the tone-erasure
+revision: +0.045 ns setup, +0.036 ns hold, 85 cells added).
+
+``runs/signoff.csv`` holds the main figures of both revisions from run 011,
+written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);
+it is not edited by hand.
