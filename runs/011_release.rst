@@ -295,7 +295,33 @@ macro inputs), and the frozen pins, pin order, outline and clock tree show
 7 Release runs
 ==============
 
-@@RELEASE_SECTION@@
+After the run, in the same clone and build folder, with the record that the
+run had written (``runs/signoff.csv``, the file that release 1.0 commits)
+and ``make eco-tb`` to put the revision's bench back into
+``build/eco/design.json``, the sign-off command ran its release bars on both
+configurations side by side at 7 jobs each:
+
+.. code-block:: text
+
+   signoff run signoff/crediton_tcm.toml --release -j 7 --out build/signoff/release_base
+   signoff run signoff/crediton_tcm_eco.toml --release -j 7 -D base_db=build/flow/final/crediton_tcm.odb \
+       -D eco_out=build/eco/layout --out build/signoff/release_eco
+
+Both passed, with every check run and the main figures compared with the
+record (DRC 612 s and 655 s):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no folder of locked files beside it, so ``lock`` was not
+applicable in either run; ``signoff lock`` in the working repository ends
+``LOCK PASS``. Release 1.0 is the commit tagged ``v1.0``: ``4ae4077`` with
+this record, ``runs/signoff.csv`` and documents added, and no change to a
+file that the build reads.
 
 8 Open
 ======

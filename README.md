@@ -35,8 +35,16 @@ The 18 steps are the two sign-off runs, the revision's build and cell
 count, and every project check on both revisions (floorplan, free sinks,
 SRAM inputs, clock tree, SRAM hold, TopMetal2 and its cases, scan shift,
 four-state reset). `signoff run --release` then passed on both
-configurations in that clone, with the record that `v1.0` adds
-(@@RELEASE@@). The figures below are the sign-off command's, from run 011,
+configurations in that clone, with the record that `v1.0` adds, every check
+run and the figures compared with the record:
+
+```
+SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+```
+
+The clone has no folder of locked files beside it, so `lock` was not
+applicable there; `signoff lock` in the working repository passes. The figures below are the sign-off command's, from run 011,
 on its own extraction with 5% OCV.
 
 | Target | Specification | Base revision | Tone-erasure revision | Verdict |
