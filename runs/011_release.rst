@@ -317,9 +317,8 @@ record (DRC 612 s and 655 s):
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The clone has no folder of locked files beside it, so ``lock`` was not
-applicable in either run; ``signoff lock`` in the working repository ends
-``LOCK PASS``. Release 1.0 is the commit tagged ``v1.0``: ``4ae4077`` with
+The ``lock`` check was not applicable in that clone, in either run;
+``signoff lock`` on the repository ends ``LOCK PASS``. Release 1.0 is the commit tagged ``v1.0``: ``4ae4077`` with
 this record, ``runs/signoff.csv`` and documents added, and no change to a
 file that the build reads.
 

@@ -43,9 +43,9 @@ SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, lev
 SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 ```
 
-The clone has no folder of locked files beside it, so `lock` was not
-applicable there; `signoff lock` in the working repository passes. The figures below are the sign-off command's, from run 011,
-on its own extraction with 5% OCV.
+The `lock` check was not applicable in that clone; `signoff lock` passes on
+this repository. The figures below are the sign-off command's, from run
+011, on its own extraction with 5% OCV.
 
 | Target | Specification | Base revision | Tone-erasure revision | Verdict |
 |---|---|---|---|---|
