@@ -34,9 +34,9 @@ COMMON_INPUTS    := flow/settings.tcl flow/load.tcl
 SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pin_order.tcl $(COMMON_INPUTS) constraints/func.sdc constraints/pin_order.cfg
 GRID_INPUTS      := flow/grid.tcl $(COMMON_INPUTS)
-PLACE_INPUTS     := flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-CTS_INPUTS       := flow/cts.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
-GROUTE_INPUTS    := flow/groute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+PLACE_INPUTS     := flow/place.tcl flow/spare_cells.tcl flow/extraction.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+CTS_INPUTS       := flow/cts.tcl flow/extraction.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
+GROUTE_INPUTS    := flow/groute.tcl flow/extraction.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 DROUTE_INPUTS    := flow/droute.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 ECO_INPUTS       := flow/eco.tcl flow/eco_rounds.sh flow/extract.tcl flow/extraction.tcl flow/reports.tcl $(COMMON_INPUTS) constraints/func.sdc
 FINAL_INPUTS     := flow/final.tcl flow/timing.tcl flow/extraction.tcl flow/stream.py flow/reports.tcl $(COMMON_INPUTS) \
@@ -142,6 +142,16 @@ KIT_LEFS := $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $$FLOW_HOME/pla
 KIT_GDS  := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
             $(foreach size,$(SRAMS),$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
 
+# The GDS of DEF $(1) as $(2), with stream.log beside it
+define stream_gds
+	klayout -zz -r flow/stream.py \
+	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
+	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$$(echo $(KIT_LEFS))" -rd gds="$$(echo $(KIT_GDS))" \
+	    -rd def_file=$(1) -rd top=crediton_tcm \
+	    -rd out=$(2) > $(dir $(2))stream.log 2>&1 || { tail -20 $(dir $(2))stream.log; exit 1; }
+endef
+
 # The last timing, electrical and antenna repairs, on extracted parasitics
 # of the routed database
 $(ECO_STAMP): $(DROUTE_STAMP)
@@ -155,12 +165,7 @@ $(FINAL_STAMP): $(FLOW)/$(FINAL_SOURCE)/stamp-$(if $(filter droute,$(FINAL_SOURC
 	for corner in slow fast; do \
 	    if [ -f $(FLOW)/$(FINAL_SOURCE)/crediton_tcm_$$corner.spef ]; then cp $(FLOW)/$(FINAL_SOURCE)/crediton_tcm_$$corner.spef $(FLOW)/final/; fi; \
 	done
-	klayout -zz -r flow/stream.py \
-	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
-	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
-	    -rd lefs="$$(echo $(KIT_LEFS))" -rd gds="$$(echo $(KIT_GDS))" \
-	    -rd def_file=$(FLOW)/final/crediton_tcm.def -rd top=crediton_tcm \
-	    -rd out=$(FLOW)/final/crediton_tcm.gds > $(FLOW)/final/stream.log 2>&1 || { tail -20 $(FLOW)/final/stream.log; exit 1; }
+	$(call stream_gds,$(FLOW)/final/crediton_tcm.def,$(FLOW)/final/crediton_tcm.gds)
 	for mode in func shift; do \
 	    MODE=$$mode STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/final/crediton_tcm.odb \
 	        $(OPENROAD) flow/timing.tcl > $(FLOW)/final/timing_$$mode.log 2>&1 || { tail -20 $(FLOW)/final/timing_$$mode.log; exit 1; }; \
@@ -252,39 +257,57 @@ check-scan: $(NETLIST)
 check-xprop: $(NETLIST)
 	checks/xprop.sh --netlist $(NETLIST) --work $(CHECKS)/xprop
 
-include checks/layout.mk checks/handoff.mk flow/congestion.mk eco/eco.mk
+include checks/layout.mk checks/handoff.mk flow/congestion.mk eco/eco.mk eco/metal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The flow to GDS and the hand-off views, the sign-off command, and the
-# project's own checks on the final layout and netlist; then the same for the
-# tone-erasure revision, built on that layout (eco/eco.mk). Every step runs,
-# and the target fails when any one of them failed.
+# The flow to GDS and the hand-off views of the three revisions, each built
+# on the last one's final database (eco/eco.mk, eco/metal.mk); then the
+# three sign-off runs side by side while the project's own checks run one
+# after another. Every step runs, and the target fails when any one of
+# them failed.
 FINAL_NETLIST  := $(FLOW)/final/crediton_tcm.v
 SIGNOFF_OUT    := build/signoff/crediton_tcm
-SIGNOFF_STEPS  := signoff-run check-floorplan check-free-sinks check-sram-inputs check-clock-tree \
-                  check-sram-hold check-tm2 check-tm2-cases check-scan check-xprop \
-                  eco-build eco-signoff-run eco-count eco-check-clock-tree eco-check-sram-hold eco-check-tm2 \
-                  eco-check-scan eco-check-xprop
+SIGNOFF_BUILD  := views eco-build eco-tb metal-build metal-tb
+SIGNOFF_RUNS   := signoff-run eco-signoff-run metal-signoff-run
+SIGNOFF_CHECKS := check-floorplan check-free-sinks check-sram-inputs check-clock-tree check-sram-hold \
+                  check-tm2 check-tm2-cases check-scan check-xprop check-spare-cells \
+                  eco-count eco-check-clock-tree eco-check-sram-hold eco-check-tm2 eco-check-scan \
+                  eco-check-xprop eco-check-spare-cells \
+                  metal-count metal-check-clock-tree metal-check-sram-hold metal-check-tm2 metal-check-scan \
+                  metal-check-xprop metal-check-spare-cells
 
 .PHONY: signoff signoff-run
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
-SIGNOFF_JOBS  ?= 8
+# the main figures. SIGNOFF_JOBS is each sign-off run's job count.
+SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := build/signoff/logs
 
 signoff-run: $(FINAL_STAMP)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
+# One step of make signoff, counted in passed or failed
+signoff_step = if $(MAKE) --no-print-directory $(1) NETLIST=$(FINAL_NETLIST) FINAL_FROM=$(FINAL_FROM); \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $(1) failed"; fi
+
 signoff: $(FINAL_STAMP)
-	$(MAKE) --no-print-directory views FINAL_FROM=$(FINAL_FROM)
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST) FINAL_FROM=$(FINAL_FROM); then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_BUILD); do echo "== $$step"; $(call signoff_step,$$step); done; \
+	pids=""; \
+	for step in $(SIGNOFF_RUNS); do \
+	    echo "== $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	    $(MAKE) --no-print-directory $$step FINAL_FROM=$(FINAL_FROM) > $(SIGNOFF_LOGS)/$$step.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do echo "== $$step"; $(call signoff_step,$$step); done; \
+	set -- $$pids; \
+	for step in $(SIGNOFF_RUNS); do \
+	    if wait $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	    echo "== $$step"; tail -3 $(SIGNOFF_LOGS)/$$step.log; shift; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

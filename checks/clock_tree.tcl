@@ -42,8 +42,13 @@ set srams [lmap pin $sram_pins { get_full_name [get_cells -of_objects $pin] }]
 puts "srams          [llength $srams] instances"
 if {[llength $srams] != 8} { lappend failures "[llength $srams] SRAM clock pins found, 8 expected" }
 
+# Spare flops whose clock pin is tied carry no clock and are no sinks.
 set unclocked {}
-set sink_pins [concat [all_registers -edge_triggered -clock_pins] $gate_pins]
+set sink_pins {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] $gate_pins] {
+    if {[string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} continue
+    lappend sink_pins $pin
+}
 foreach corner {slow fast} {
     foreach pin $sink_pins {
         set name [get_full_name $pin]

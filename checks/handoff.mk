@@ -1,7 +1,7 @@
 # ============================================================================
-# handoff.mk  hand-off views, their SDC check, TopMetal2 spacing
+# handoff.mk  hand-off views, their checks, changed masks
 # ============================================================================
-.PHONY: views check-views-sdc check-tm2 check-tm2-cases
+.PHONY: views check-views-sdc check-tm2 check-tm2-cases changed-masks
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -102,3 +102,26 @@ check-tm2-cases:
 	        *) echo "$$case: exit $$status, not as expected"; wrong=$$((wrong + 1));; esac; \
 	done; \
 	test $$wrong -eq 0
+
+# ----------------------------------------------------------------------------
+# Changed masks
+# ----------------------------------------------------------------------------
+# A metal-only revision may change Metal1 to Metal5 and Via1 to Via4. A layer
+# name allows every datatype of its number, because the drawing, pin, text,
+# fill and resistor-marker datatypes of a metal either form its own mask or
+# only annotate it, and none of them reaches a base layer.
+OLD_GDS       ?= $(FLOW)/final/crediton_tcm.gds
+NEW_GDS       ?=
+OUTPUT        ?= build/checks/masks/changed_masks.txt
+ALLOWED       ?= Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+MASKS_TIMEOUT ?= 1200
+
+changed-masks:
+	@test -n "$(NEW_GDS)" || { echo "changed_masks: NEW_GDS is not set"; echo "CHANGED MASKS FAIL"; exit 2; }
+	rm -f $(OUTPUT) && mkdir -p $(dir $(OUTPUT))
+	status=0; \
+	timeout $(MASKS_TIMEOUT) $(KLAYOUT_PYTHON) checks/changed_masks.py $(OLD_GDS) $(NEW_GDS) --output $(OUTPUT) \
+	    --allowed "$(ALLOWED)" --threads $(NUM_THREADS) > $(basename $(OUTPUT)).log 2>&1 || status=$$?; \
+	cat $(basename $(OUTPUT)).log; \
+	if [ $$status -eq 124 ]; then echo "changed_masks: timed out after $(MASKS_TIMEOUT) s"; echo "CHANGED MASKS FAIL"; fi; \
+	exit $$status

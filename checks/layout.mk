@@ -1,12 +1,13 @@
 # ============================================================================
-# layout.mk  clock-tree and SRAM hold checks of the layout
+# layout.mk  clock-tree, SRAM hold and spare-cell checks of the layout
 # ============================================================================
 INPUT_DB       ?= $(FLOW)/final/crediton_tcm.odb
 SPEF           ?= $(FLOW)/final/crediton_tcm.spef
 LAYOUT_LOGS    ?= $(FLOW)/checks
 LAYOUT_TIMEOUT ?= 1800
+REPORT         ?= $(LAYOUT_LOGS)/spare_cells.txt
 
-.PHONY: check-clock-tree check-sram-hold
+.PHONY: check-clock-tree check-sram-hold check-spare-cells
 
 # PARASITICS=placement estimates wires on a database before routing in place
 # of the SPEF. ADVANCE_LIMIT overrides the bound on the SRAM clock advance,
@@ -22,3 +23,14 @@ check-sram-hold:
 	INPUT_DB=$(INPUT_DB) SPEF=$(SPEF) PARASITICS=$(PARASITICS) REPORT_DIR=$(LAYOUT_LOGS) \
 	    timeout $(LAYOUT_TIMEOUT) $(OPENROAD) checks/sram_hold.tcl 2>&1 | tee $(LAYOUT_LOGS)/sram_hold.log
 	grep -q '^SRAM HOLD PASS$$' $(LAYOUT_LOGS)/sram_hold.log
+
+# MAX_DISTANCE overrides the reach from a logic cell to its nearest spare cell
+# of 200 um. USED_LIMIT is the number of spare cells that may be used, 0 for
+# the base and tone-erasure revisions, and no limit when set empty.
+USED_LIMIT ?= 0
+
+check-spare-cells:
+	mkdir -p $(LAYOUT_LOGS)
+	INPUT_DB=$(INPUT_DB) MAX_DISTANCE=$(MAX_DISTANCE) USED_LIMIT=$(USED_LIMIT) REPORT=$(REPORT) \
+	    timeout $(LAYOUT_TIMEOUT) $(OPENROAD) checks/spare_cells.tcl 2>&1 | tee $(LAYOUT_LOGS)/spare_cells.log
+	grep -q '^SPARE CELLS PASS$$' $(LAYOUT_LOGS)/spare_cells.log

@@ -34,12 +34,14 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
 }
 
 # A SPEF of another database leaves nets without parasitics, which the timer
-# would time as ideal wires. Unloaded ports are allowed.
+# would time as ideal wires. Unloaded ports are allowed, and so are open
+# outputs, which the spare cells have.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set unannotated {}
 foreach line [split [string trim [sta::redirect_string_end]] \n] {
     if {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
+        if {[[sta::sta_to_db_pin [get_pins $pin]] getNet] eq "NULL"} continue
         lappend unannotated $pin
     } elseif {![regexp {^(Found \d+ (partially )?unannotated drivers\.|\s+\S+)$} $line]} {
         error "parasitics: annotation line not understood: $line"

@@ -28,10 +28,26 @@ set block [ord::get_db_block]
 # Names as the placed database and the listing write them, without escapes
 proc plain {name} { string map {\\ {}} $name }
 
+# Spare flops (spare_*) with their scan enable on a tie-low cell are off
+# the chains by design, and are counted apart.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} { return 1 }
+    }
+    return 0
+}
+
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+        if {[string match spare_* [plain [$inst getName]]] && [tied_low [$inst findITerm SCE]]} {
+            incr spare_flops
+            continue
+        }
         dict set scan_flops [plain [$inst getName]] $inst
     }
 }
@@ -165,7 +181,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts [format "chain %d  %5d flops  inverted %d" $chain $length $inverted]
 }
 close $out
-puts "[dict size $scan_flops] scan flops in the netlist, [dict size $traced] on chains"
+puts "[dict size $scan_flops] scan flops in the netlist, [dict size $traced] on chains, $spare_flops spare flops off the chains"
 
 foreach failure $failures { puts "  $failure" }
 if {[llength $failures] > 0} {

@@ -236,3 +236,77 @@ entered here with its fix in the flow and the run that shows it.
        most one round after detailed routing, and the rest in the ECO stage.
      - Run 009: global and detailed routing took 564 s and 1,716 s in the
        third pass, against 2 h 18 min in run 008.
+
+4 Findings of the release 1.0 review
+====================================
+
+Release 1.0 was reviewed from its run records, scripts, constraints and
+layout picture, and from one ``make signoff`` in a fresh clone of its commit.
+Five findings were raised. Each is entered here with its fix and the run
+that shows it.
+
+.. list-table:: Release 1.0 findings
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - No spare logic. The final layouts held only the design's cells,
+       diodes, ties and fill, so any change of function needed new base
+       layers.
+     - Islands of tied-off spare cells are placed and fixed before global
+       placement (``spare_cells.tcl``): a greedy cover of sample points 20 um
+       apart at a reach of 180 um, started from a diamond lattice, with
+       sites in the survivor and tone channels and in the bands in front of
+       the macro pin edges used only where nothing else reaches. Each island
+       holds a scan flop with reset, two ``nand2``, a ``nand2b``, a ``nor2``,
+       an inverter, an ``o21ai``, an ``a21oi``, a ``buf_8`` and their tie
+       cells. ``check-spare-cells`` measures the distance from every logic
+       cell to its nearest spare cell and counts the spares in use.
+     - RUN012_D1
+   * - D2
+     - medium
+     - Base and tone-erasure revisions both read ``ID`` 0x5443_4D01
+       (Specification, section 8.2), so software could not tell them apart.
+     - The low byte of ``ID`` is the revision: 0x01 base, 0x02 tone
+       erasure, 0x03 metal revision. The tone-erasure patch and its netlist
+       edit move the ID select from read data bit 0 to bit 1, and the metal
+       revision takes bit 0 back in metal.
+     - RUN012_D2
+   * - D3
+     - medium
+     - Repair at global route left out the slow corner's capacitance factor
+       (1.12) that the ECO stage and the sign-off time. In run 011 detailed
+       routing ended at -0.244 ns (43 endpoints) on the flow's slow-corner
+       parasitics and the ECO stage needed four rounds and 167 cells.
+     - Every estimate before extraction (placement, clock tree, global
+       route) takes the platform's layer RC with the corner's capacitance
+       factor (``corner_wire_rc``). The global-route stage repairs a second
+       time on a fresh route of every net, whose detours the first repair
+       had not seen.
+     - RUN012_D3
+   * - D4
+     - medium
+     - The ECO stage did not repeat. A rerun from the same commit at 8
+       threads changed 9 cells in its third round where run 011 changed 8.
+       The SRAM pins over their slew and load limits were sorted as
+       objects, which orders them by address: two sessions on the same
+       database listed the same 78 pins in different orders, so the
+       buffers took other names and were legalised in another order. The
+       tone-erasure edit sorted its hold pins the same way.
+     - Pins are sorted by name in the ECO stage and in the tone-erasure
+       edit.
+     - RUN012_D4
+   * - D5
+     - low
+     - The release had no name in the repository: a clean checkout holds no
+       tags, so "the commit tagged ``v1.0``" named nothing there.
+     - The README holds a table of releases with the commit of each
+       release's build inputs and of its record. Tags may be added, and
+       nothing depends on them.
+     - The README's table of releases.

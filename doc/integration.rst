@@ -20,7 +20,22 @@ Crediton-TCM Interface.
 Two revisions are delivered: the base revision and the tone-erasure revision
 (section 10). Everything below holds for both unless section 10 says
 otherwise. Figures measured on a layout are collected in section 11 and name
-the run that produced them.
+the run that produced them. A third, the metal revision, adds the
+``RX_STALLED`` flag of ``STATUS`` to the tone-erasure revision (Crediton-TCM
+Specification, section 14). These notes do not cover its layout.
+
+Software tells the revisions apart by the ``ID`` register, whose values are
+listed below.
+
+.. table:: Revision IDs
+
+   ======================  ============
+   Revision                ``ID``
+   ======================  ============
+   base                    0x5443_4D01
+   tone erasure            0x5443_4D02
+   metal                   0x5443_4D03
+   ======================  ============
 
 2 Hand-off views
 ================
@@ -352,8 +367,7 @@ listed below.
    supply pins, power grid             same
    clocks, SDC constraints, modes      same constraints; the standalone SDCs carry
                                        the arrivals measured on its own database
-   control port, registers, ``ID``     same; ``ID`` does not tell the revisions apart,
-                                       so the chip must record which one it holds
+   control port, registers             same, except ``ID``, which reads 0x5443_4D02
    receive decoding                    erased tones take no part in the branch metrics
    BMU pipeline                        six flops and about 100 gates beside ``u_rxmap``
                                        and ``u_delay``, on existing clock leaves

@@ -156,6 +156,9 @@ changes nothing else.
   holds ``frm_rx_ready`` low or because a control-port access to ``u_delay``
   took a cycle from the re-slicer while the FFT sent in every cycle.
 
+In the metal revision every cycle with ``fft_valid`` high and ``fft_ready``
+low sets ``RX_STALLED`` (section 5.2).
+
 Once a pair is accepted, the front end does not stall. The ``u_feq`` word of a
 pair is read in the cycle after its transfer and the ``u_rxmap`` word six
 cycles after it. After pair 511 the whole symbol is decoded and delivered
@@ -357,7 +360,7 @@ read-only register or field completes without error and has no effect.
    ========  ===========  ======  ===========  ===================================
    Address   Name         Access  Reset        Fields
    ========  ===========  ======  ===========  ===================================
-   0x0000    ``ID``       R       0x5443_4D01  constant
+   0x0000    ``ID``       R       constant     revision ID, listed below
    0x0004    ``CONTROL``  RW      0            bit 0 ``TX_EN``, bit 1 ``RX_EN``
    0x0008    ``STATUS``   R/W1C   0            see the next table
    0x000C    ``SYMBOLS``  R       0            15:0 transmit, 31:16 receive
@@ -367,6 +370,19 @@ Unlisted bits read as zero. ``TX_EN`` is sampled when the transmitter opens a
 symbol (section 3.4) and ``RX_EN`` while no receive symbol is open (section
 3.2). ``SYMBOLS`` counts, modulo 2^16, the IFFT transfers with ``ifft_last``
 high and the framer receive transfers with ``frm_rx_last`` high.
+
+``ID`` holds 0x5443_4D and the number of the revision in its low byte. The
+values are listed below.
+
+.. table:: Revision IDs
+
+   ======================  ============
+   Revision                ``ID``
+   ======================  ============
+   base                    0x5443_4D01
+   tone erasure            0x5443_4D02
+   metal                   0x5443_4D03
+   ======================  ============
 
 The ``STATUS`` fields are listed below. A sticky bit that is set in the same
 cycle as its clearing write stays set.
@@ -380,6 +396,8 @@ cycle as its clearing write stays set.
    1      ``RX_MAP_INVALID``     W1C     the receive path replaced a load
    2      ``TX_LAST_ERROR``      W1C     ``frm_tx_last`` disagreed with the map
    3      ``RX_LAST_ERROR``      W1C     ``fft_last`` was not high on pair 511 only
+   4      ``RX_STALLED``         W1C     ``fft_valid`` was high with ``fft_ready`` low,
+                                         metal revision only
    8      ``TX_BUSY``            R       from the map read of pair 0 to the IFFT
                                          transfer of pair 511 of a symbol
    9      ``RX_BUSY``            R       from the FFT transfer of pair 0 to that of
@@ -388,7 +406,8 @@ cycle as its clearing write stays set.
 
 While ``TX_EN`` stays set, ``TX_BUSY`` stays high between symbols, because the
 next symbol is opened before the previous one is issued. Load replacement is
-defined in the Crediton-TCM Specification, section 3.1.
+defined in the Crediton-TCM Specification, section 3.1, and ``RX_STALLED`` in
+its section 14. Bit 4 reads as zero in the base and tone-erasure revisions.
 
 5.3 Memory windows
 ------------------
@@ -419,9 +438,10 @@ layouts are those of the Crediton-TCM Specification, section 2.2.
 An address outside the registers and these windows completes with
 ``apb_pslverr`` and has no effect.
 
-Each tone-map word holds one spare bit per tone, which both revisions store
-and return on a read. Their meaning in the two revisions is given below. The
-erasure rule is that of the Crediton-TCM Specification, section 13.
+Each tone-map word holds one spare bit per tone, which every revision stores
+and returns on a read. Their meaning is given below. The metal revision
+uses them as the tone-erasure revision does, and the erasure rule is that of
+the Crediton-TCM Specification, section 13.
 
 .. table:: Tone-map spare bits
 
@@ -466,7 +486,8 @@ below.
        framer words are late. The ``u_rxmap`` word is read six cycles after the
        pair's FFT transfer, and its loads travel with the pair. The branch
        metrics and the re-slicer therefore use the same loads. In the
-       tone-erasure revision the erasure flags travel with the loads.
+       tone-erasure and metal revisions the erasure flags travel with the
+       loads.
    * - Write to a ``u_feq`` word during reception
      - The two halves are written by two transfers, and each holds the
        coefficient of one tone. A pair read between them uses the new

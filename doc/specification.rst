@@ -551,11 +551,24 @@ register or field completes without error and has no effect.
    ========  ===========  ======  ======  ==================================
    Address   Name         Access  Reset   Fields
    ========  ===========  ======  ======  ==================================
-   0x0000    ``ID``       R       const   0x5443_4D01
+   0x0000    ``ID``       R       const   revision ID, listed below
    0x0004    ``CONTROL``  RW      0       bit 0 ``TX_EN``, bit 1 ``RX_EN``
    0x0008    ``STATUS``   R/W1C   0       see below
    0x000C    ``SYMBOLS``  R       0       15:0 transmit, 31:16 receive
    ========  ===========  ======  ======  ==================================
+
+``ID`` holds 0x5443_4D and the number of the revision in its low byte, so
+that software can tell the revisions apart. The values are listed below.
+
+.. table:: Revision IDs
+
+   ================  ============  =========
+   Revision          ``ID``        Section
+   ================  ============  =========
+   base              0x5443_4D01
+   tone erasure      0x5443_4D02   13
+   metal             0x5443_4D03   14
+   ================  ============  =========
 
 ``CONTROL``, ``STATUS`` and ``SYMBOLS`` are in the core domain and are reset
 by ``core_rst_n`` only. The enables are sampled at symbol boundaries, so a
@@ -571,6 +584,8 @@ symbols completed on the IFFT port and on the framer receive port.
    1      ``RX_MAP_INVALID``     W1C     the receive path replaced a load
    2      ``TX_LAST_ERROR``      W1C     ``frm_tx_last`` disagreed with the map
    3      ``RX_LAST_ERROR``      W1C     ``fft_last`` was not high on pair 511 only
+   4      ``RX_STALLED``         W1C     ``fft_valid`` was high with ``fft_ready``
+                                         low, metal revision only (section 14)
    8      ``TX_BUSY``            R       a transmit symbol is in progress
    9      ``RX_BUSY``            R       a receive symbol is in progress
    =====  =====================  ======  ==========================================
@@ -783,7 +798,8 @@ stay within 3% at the workload's power.
 13.1 Erasure rule
 -----------------
 
-The tone-erasure revision differs from the base revision only in the BMU. In
+The tone-erasure revision differs from the base revision only in the BMU and
+in the revision number in ``ID``. In
 the receive map, bit 15 of word ``p`` erases tone ``2p`` and bit 31 erases tone
 ``2p+1``. The base revision ignores both bits, and the spare bits of the
 transmit map are unused in both revisions.
@@ -867,4 +883,34 @@ metrics use them.
 The flags come from the same read as the loads. A control-port write to the
 word of a pair that is being read gives that pair either the old loads and
 flags or the new ones, never a mix. The revision adds no cycle of latency and
-changes no port, register or memory layout.
+changes no port, register field or memory layout.
+
+14 Metal revision
+=================
+
+14.1 Stall flag
+---------------
+
+The metal revision is the tone-erasure revision with one more sticky bit in
+``STATUS``, ``RX_STALLED`` (bit 4). It records that the FFT source offered a
+pair which the block could not take, whatever the cause of the low
+``fft_ready`` (section 6.3). In the base and tone-erasure revisions bit 4
+reads as zero.
+
+``RX_STALLED`` is set at the end of every ``core_clk`` cycle in which
+``fft_valid`` is high and ``fft_ready`` is low. A cycle with ``fft_valid``
+low, or with both signals high, leaves it unchanged. A write with bit 4 set
+clears it in the core cycle in which the write is granted, and a write with
+bit 4 clear leaves it unchanged. If ``fft_valid`` is high and ``fft_ready`` is
+low in that same cycle, the flag stays set. A read returns the flag as it
+stands in the cycle of its grant, so it does not show a stall of that cycle.
+A core reset clears the flag, and no stall sets it while the core logic is in
+reset.
+
+14.2 Implementation
+-------------------
+
+The flag is bit 4 of ``status_q`` in ``u_mem_arb``, beside the other sticky
+bits, and takes ``fft_valid`` and ``fft_ready`` from the top-level ports. The
+change adds one flop on the core reset and a few gates, and every port,
+other register field and memory layout is that of the tone-erasure revision.

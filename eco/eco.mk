@@ -6,12 +6,12 @@ ECO_RTL_PATCHES := eco/tone_erasure.patch
 
 .PHONY: eco-rtl eco-tb
 
-# The frozen files are copied and patched, never edited. A hunk that lands at
-# an offset means that the frozen file has changed since the patch was
-# written, so it fails like a rejected hunk.
+# The frozen files are copied and patched in folder $(4), never edited. A
+# hunk that lands at an offset means that the frozen file has changed since
+# the patch was written, so it fails like a rejected hunk.
 define apply_patches
 	for patch_file in $(1); do \
-	    patch -p1 -d $(ECO_RTL_DIR) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
+	    patch -p1 -d $(4) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
 	        < $$patch_file > $(2) 2>&1 || status=$$?; \
 	    cat $(2); \
 	    if [ -n "$${status:-}" ] || grep -q -i -e offset -e fuzz $(2); then \
@@ -20,46 +20,57 @@ define apply_patches
 	done
 endef
 
-eco-rtl:
-	rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/design.json
-	mkdir -p $(ECO_RTL_DIR)
-	cp -r rtl $(ECO_RTL_DIR)/rtl
-	$(call apply_patches,$(ECO_RTL_PATCHES),$(ECO_RTL_DIR)/patch.log,eco-rtl)
+# RTL of a revision in folder $(1), patched by $(2) in order
+define patched_rtl
+	rm -rf $(1)/rtl $(1)/design.json
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	$(call apply_patches,$(2),$(1)/patch.log,$(3),$(1))
 
 	python3 -c 'import json; \
 	    design = json.load(open("design.json")); \
 	    assert all(path.startswith("rtl/") for path in design["files"]), "a design file lies outside rtl/"; \
-	    design["files"] = ["$(ECO_RTL_DIR)/" + path for path in design["files"]]; \
-	    open("$(ECO_RTL_DIR)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
-	@echo "eco-rtl: $(ECO_RTL_DIR)/design.json lists the patched RTL"
+	    design["files"] = ["$(1)/" + path for path in design["files"]]; \
+	    open("$(1)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+	@echo "$(3): $(1)/design.json lists the patched RTL"
+endef
+
+eco-rtl:
+	$(call patched_rtl,$(ECO_RTL_DIR),$(ECO_RTL_PATCHES),eco-rtl)
 
 # ----------------------------------------------------------------------------
 # Testbench of the tone-erasure revision
 # ----------------------------------------------------------------------------
-ECO_TB_DIR     := $(ECO_RTL_DIR)/tb
 ECO_TB_PATCHES := eco/tb_tone_erasure.patch
-ECO_TB_WRITES  := $(ECO_TB_DIR)/erasure_writes
+ECO_TB_RUNS    := "+test=invalid +then=spare_bits": "+test=invalid +then=erasure"
 
 # The base bench is patched in a copy, so tb/ stays that of the base
-# revision. The revision's run list differs from the base one only in the
-# test that follows the invalid-map case.
-eco-tb: eco-rtl
-	rm -rf $(ECO_TB_DIR)/crediton_tcm_tb.sv $(ECO_TB_WRITES)
-	mkdir -p $(ECO_TB_DIR)
-	cp tb/crediton_tcm_tb.sv $(ECO_TB_DIR)/crediton_tcm_tb.sv
-	$(call apply_patches,$(ECO_TB_PATCHES),$(ECO_TB_DIR)/patch.log,eco-tb)
-	python3 eco/gen_erasure_writes.py --case tests/cases/erasure --out $(ECO_TB_WRITES)
+# revision. $(3) maps runs of the base revision's list to those of the
+# revision, each run to be changed standing once in that list.
+define patched_bench
+	rm -rf $(1)/tb/crediton_tcm_tb.sv $(1)/tb/erasure_writes
+	mkdir -p $(1)/tb
+	cp tb/crediton_tcm_tb.sv $(1)/tb/crediton_tcm_tb.sv
+	$(call apply_patches,$(2),$(1)/tb/patch.log,$(4),$(1))
+	python3 eco/gen_erasure_writes.py --case tests/cases/erasure --out $(1)/tb/erasure_writes
 
 	python3 -c 'import json; \
-	    design = json.load(open("$(ECO_RTL_DIR)/design.json")); \
+	    design = json.load(open("$(1)/design.json")); \
 	    bench = design["bench"]; \
+	    runs = {$(3)}; \
 	    assert bench["files"] == ["tb/crediton_tcm_tb.sv"], "the bench files are not those of the base revision"; \
-	    assert bench["plusargs"].count("+test=invalid +then=spare_bits") == 1, "the run of the spare bits is missing"; \
-	    bench["files"] = ["$(ECO_TB_DIR)/crediton_tcm_tb.sv"]; \
-	    bench["data"] = bench["data"] + ["$(ECO_TB_WRITES)"]; \
-	    bench["plusargs"] = [entry.replace("+then=spare_bits", "+then=erasure") for entry in bench["plusargs"]]; \
-	    open("$(ECO_RTL_DIR)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
-	@echo "eco-tb: $(ECO_RTL_DIR)/design.json runs the patched bench"
+	    assert all(bench["plusargs"].count(run) == 1 for run in runs), "a run to be changed is missing"; \
+	    bench["files"] = ["$(1)/tb/crediton_tcm_tb.sv"]; \
+	    bench["data"] = bench["data"] + ["$(1)/tb/erasure_writes"]; \
+	    bench["plusargs"] = [runs.get(entry, entry) for entry in bench["plusargs"]]; \
+	    open("$(1)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+	@echo "$(4): $(1)/design.json runs the patched bench"
+endef
+
+# The revision's run list differs from the base one only in the test that
+# follows the invalid-map case.
+eco-tb: eco-rtl
+	$(call patched_bench,$(ECO_RTL_DIR),$(ECO_TB_PATCHES),$(ECO_TB_RUNS),eco-tb)
 
 # ----------------------------------------------------------------------------
 # Layout of the tone-erasure revision
@@ -78,32 +89,37 @@ ECO_SYNTH_DIR := build/eco/layout/synth
 
 .PHONY: eco-synth eco-layout eco-count eco-timing eco-signoff
 
-# Synthesis of the patched RTL, the reference for equivalence
+# Synthesis of a revision's patched RTL, the reference for equivalence, in
+# folder $(1) from design description $(2)
+define synth_revision
+	rm -rf $(1) && mkdir -p $(1)
+	STAGE_DIR=$(1) DESIGN_JSON=$(2) $(YOSYS) -c flow/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	@cat $(1)/reports/cells.txt
+endef
+
 eco-synth: eco-rtl
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	STAGE_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_RTL_DIR)/design.json \
-	    $(YOSYS) -c flow/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(ECO_SYNTH_DIR)/reports/cells.txt
+	$(call synth_revision,$(ECO_SYNTH_DIR),$(ECO_RTL_DIR)/design.json)
+
+# A revision's layout in folder $(1) as crediton_tcm_$(2), by the edit of
+# script flow/$(3).tcl with the settings $(4) and a time-out of $(5) s, then
+# the GDS as the final stage streams it
+define revision_layout
+	mkdir -p $(1)
+	rm -rf $(1)/reports $(1)/crediton_tcm_$(2).*
+	@echo "== $(3) ($(NUM_THREADS) threads), log in $(1)/$(3).log"
+	@start=$$(date +%s); \
+	$(4) OUT_DIR=$(1) timeout $(5) $(OPENROAD) flow/$(3).tcl > $(1)/$(3).log 2>&1 || \
+	    { tail -30 $(1)/$(3).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt
+	$(call stream_gds,$(1)/crediton_tcm_$(2).def,$(1)/crediton_tcm_$(2).gds)
+	@head -3 $(1)/reports/eco_cells.txt
+	@cat $(1)/reports/timing_func.txt
+endef
 
 # The edit, legalisation of the new cells, routing of the touched nets,
-# fill, antennas and extraction, then the GDS as the final stage streams it
+# fill, antennas and extraction
 eco-layout:
-	mkdir -p $(ECO_OUT)
-	rm -rf $(ECO_OUT)/reports $(ECO_OUT)/crediton_tcm_eco.*
-	@echo "== eco-layout ($(NUM_THREADS) threads) on $(BASE_DB), log in $(ECO_OUT)/eco_erasure.log"
-	@start=$$(date +%s); \
-	BASE_DB=$(BASE_DB) BASE_SPEF=$(BASE_SPEF) SCAN_LIST=$(SCAN_LIST) OUT_DIR=$(ECO_OUT) \
-	    timeout $(ECO_TIMEOUT) $(OPENROAD) flow/eco_erasure.tcl > $(ECO_OUT)/eco_erasure.log 2>&1 || \
-	    { tail -30 $(ECO_OUT)/eco_erasure.log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start )) s" > $(ECO_OUT)/runtime.txt
-	klayout -zz -r flow/stream.py \
-	    -rd lyt=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
-	    -rd layer_map=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
-	    -rd lefs="$$(echo $(KIT_LEFS))" -rd gds="$$(echo $(KIT_GDS))" \
-	    -rd def_file=$(ECO_OUT)/crediton_tcm_eco.def -rd top=crediton_tcm \
-	    -rd out=$(ECO_OUT)/crediton_tcm_eco.gds > $(ECO_OUT)/stream.log 2>&1 || { tail -20 $(ECO_OUT)/stream.log; exit 1; }
-	@head -2 $(ECO_OUT)/reports/eco_cells.txt
-	@cat $(ECO_OUT)/reports/timing_func.txt
+	$(call revision_layout,$(ECO_OUT),eco,eco_erasure,BASE_DB=$(BASE_DB) BASE_SPEF=$(BASE_SPEF) SCAN_LIST=$(SCAN_LIST),$(ECO_TIMEOUT))
 
 # Timing of both modes on the revision's own extraction
 eco-timing:
@@ -120,8 +136,12 @@ eco-count:
 	    $(OPENROAD) flow/eco_count.tcl
 
 # The revision's own sign-off, on the layout and synthesis as built by
-# eco-layout and eco-synth, with the patched bench
+# eco-layout and eco-synth, with the patched bench. eco-signoff-run takes
+# the bench as eco-tb left it, so that it can run beside the other checks.
 eco-signoff: eco-tb
+	$(MAKE) --no-print-directory eco-signoff-run
+
+eco-signoff-run:
 	signoff run signoff/crediton_tcm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    -D base_db=$(BASE_DB) -D eco_out=$(ECO_OUT) --out build/signoff/crediton_tcm_eco
 
@@ -130,7 +150,7 @@ eco-signoff: eco-tb
 # ----------------------------------------------------------------------------
 # The layout is stamped like a flow stage: it is built again when its
 # scripts or the base revision's final stage change, never for a date.
-ECO_LAYOUT_INPUTS := flow/eco_erasure.tcl flow/extraction.tcl flow/reports.tcl flow/stream.py $(COMMON_INPUTS) \
+ECO_LAYOUT_INPUTS := flow/eco_erasure.tcl flow/eco_edit.tcl flow/extraction.tcl flow/reports.tcl flow/stream.py $(COMMON_INPUTS) \
                      constraints/func.sdc
 ECO_LAYOUT_KEY    := $(call digest,$(ECO_LAYOUT_INPUTS),$(FINAL_KEY))
 ECO_LAYOUT_STAMP  := build/eco/stamp-$(ECO_LAYOUT_KEY)
@@ -140,7 +160,7 @@ ECO_NETLIST       := $(ECO_OUT)/crediton_tcm_eco.v
 ECO_SPEF          := $(ECO_OUT)/crediton_tcm_eco.spef
 
 .PHONY: eco-build eco-views eco-signoff-run eco-check-clock-tree eco-check-sram-hold eco-check-tm2 \
-        eco-check-scan eco-check-xprop
+        eco-check-scan eco-check-xprop eco-check-spare-cells
 
 $(ECO_LAYOUT_STAMP): $(FINAL_STAMP)
 	rm -f build/eco/stamp-*
@@ -156,13 +176,14 @@ eco-build: $(ECO_LAYOUT_STAMP)
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-views
 
-eco-signoff-run: eco-signoff
-
 eco-check-clock-tree:
 	$(MAKE) --no-print-directory check-clock-tree INPUT_DB=$(ECO_DB) SPEF=$(ECO_SPEF) LAYOUT_LOGS=$(ECO_CHECKS)
 
 eco-check-sram-hold:
 	$(MAKE) --no-print-directory check-sram-hold INPUT_DB=$(ECO_DB) SPEF=$(ECO_SPEF) LAYOUT_LOGS=$(ECO_CHECKS)
+
+eco-check-spare-cells:
+	$(MAKE) --no-print-directory check-spare-cells INPUT_DB=$(ECO_DB) USED_LIMIT=0 LAYOUT_LOGS=$(ECO_CHECKS)
 
 eco-check-tm2:
 	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_OUT)/crediton_tcm_eco.gds TM2_WORK=$(ECO_CHECKS)/tm2
@@ -172,5 +193,6 @@ eco-check-tm2:
 eco-check-scan:
 	checks/scan_shift.sh $(ECO_NETLIST) $(ECO_OUT)/scan_chains.txt $(ECO_CHECKS)/scan
 
-eco-check-xprop: eco-rtl
+eco-check-xprop:
+	test -f $(ECO_RTL_DIR)/design.json || { echo "eco-check-xprop: make eco-rtl first"; exit 1; }
 	DESIGN_JSON=$(ECO_RTL_DIR)/design.json checks/xprop.sh --netlist $(ECO_NETLIST) --work $(ECO_CHECKS)/xprop

@@ -3,6 +3,15 @@
 # ============================================================================
 --- a/tb/crediton_tcm_tb.sv
 +++ b/tb/crediton_tcm_tb.sv
+@@ -30,7 +30,7 @@
+   localparam logic [15:0] BASE_FEQ     = 16'h4000;
+   localparam logic [15:0] BASE_DELAY   = 16'h6000;
+   localparam logic [15:0] BASE_SURV    = 16'h8000;
+-  localparam logic [31:0] ID_VALUE     = 32'h5443_4D01;
++  localparam logic [31:0] ID_VALUE     = 32'h5443_4D02;
+ 
+   localparam int REGION_NONE     = 0;
+   localparam int REGION_REGISTER = 1;
 @@ -215,7 +215,7 @@
  
    // The erasure case holds the receive words of both revisions. The base

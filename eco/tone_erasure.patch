@@ -82,3 +82,14 @@
      assign choices[k]        = swapped < direct;
      assign smaller           = choices[k] ? swapped : direct;
      assign subset_metrics[k] = (smaller > (W-1)'(LIMIT)) ? metric_t'(LIMIT) : metric_t'(smaller);
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
+@@ -29,7 +29,7 @@
+   input  logic        core_in_reset
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5443_4D01;
++  localparam logic [31:0] ID_VALUE = 32'h5443_4D02;
+ 
+   logic        ack_sync;
+   logic        core_reset_copy;

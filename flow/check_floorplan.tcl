@@ -296,6 +296,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[$master findMTerm SCD] ne "NULL"} {
+        if {[string match spare_* [$inst getName]]} continue
         dict set scan_flops [$inst getName] $inst
     } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|dllr|dlhr|dlhq|dllrq|dlhrq)_} [$master getName]]} {
         lappend problems "[$inst getName] is a [$master getName], not a scan flop"

@@ -23,10 +23,24 @@ foreach line [split $text \n] {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_output_delay -generated_clocks -loops
 set text [sta::redirect_string_end]
+# The clock pins of spare flops are tied, so they are the only unclocked
+# register pins allowed.
+set listing 0
+set unclocked_count 0
+set unclocked {}
 foreach line [split $text \n] {
-    if {[regexp {^Warning: (.*)} $line -> what]} { lappend failures "$mode: $what" }
+    if {[regexp {^Warning: (.*)} $line -> what]} {
+        set listing [regexp {There are (\d+) unclocked register/latch pins} $what -> unclocked_count]
+        if {!$listing} { lappend failures "$mode: $what" }
+    } elseif {$listing && [string trim $line] ne ""} {
+        lappend unclocked [string trim $line]
+    }
 }
-puts "check_flow: $mode constraints read, setup checked"
+set spare_clocks [lsearch -all -inline -glob $unclocked spare_*/CLK]
+if {[llength $unclocked] != $unclocked_count || [llength $spare_clocks] != $unclocked_count} {
+    lappend failures "$mode: $unclocked_count unclocked register pins, [llength $spare_clocks] of them on spare flops"
+}
+puts "check_flow: $mode constraints read, setup checked, [llength $spare_clocks] spare flop clock pins tied"
 
 # ----------------------------------------------------------------------------
 # Macros

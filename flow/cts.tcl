@@ -7,6 +7,8 @@ set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 read_sdc constraints/func.sdc
 source $rc_script
+source flow/extraction.tcl
+corner_wire_rc $rc_script
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max

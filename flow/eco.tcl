@@ -136,13 +136,15 @@ proc macro_pin_violators {check limit} {
             if {![[$inst getMaster] isBlock]} continue
             set direction [get_property $pin direction]
             if {($check eq "slew" && $direction eq "input") || ($check eq "capacitance" && $direction eq "output")} {
-                lappend found $pin
+                lappend found $name
             }
         } elseif {![regexp {^(|max \S+|Pin\s+Limit.*|-+)$} [string trim $line]]} {
             error "eco: $check report line not understood: $line"
         }
     }
-    return [lsort -unique $found]
+    # Pins are ordered by name: objects would sort by address, which differs
+    # from run to run, and so would the order and names of the buffers.
+    return [lmap name [lsort -unique $found] { get_pins $name }]
 }
 set slow_inputs [macro_pin_violators slew $macro_slew_limit]
 set loaded_outputs [macro_pin_violators capacitance $macro_load_limit]

@@ -4,6 +4,10 @@
 set limit [expr {[info exists ::env(LIMIT)] && $::env(LIMIT) ne "" ? $::env(LIMIT) : 300}]
 set report_file $::env(REPORT)
 
+# METAL_ONLY=1 counts removed cells and changed fill too, for a revision
+# that may change wires and vias only.
+set metal_only [expr {[info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY) eq "1"}]
+
 proc read_block {path} {
     if {![file readable $path]} { error "eco_count: cannot read $path" }
     set db [odb::dbDatabase_create]
@@ -56,7 +60,11 @@ set fill [compare $base_fill $eco_fill]
 # ----------------------------------------------------------------------------
 # Fill is listed but not counted, because the fill step places it anew
 # around every new cell and it carries no logic.
-set changed [llength [lsort -unique [concat {*}[lmap kind {added moved resized} { dict get $cells $kind }]]]]
+set kinds [expr {$metal_only ? {added removed moved resized} : {added moved resized}}]
+set changed [llength [lsort -unique [concat {*}[lmap kind $kinds { dict get $cells $kind }]]]]
+if {$metal_only} {
+    incr changed [llength [lsort -unique [concat {*}[lmap kind $kinds { dict get $fill $kind }]]]]
+}
 set report [open $report_file w]
 puts $report [format "%-28s %8s %8s" "" cells fill]
 puts $report [format "%-28s %8d %8d" "in the base database" [dict size $base_cells] [dict size $base_fill]]
@@ -64,7 +72,7 @@ puts $report [format "%-28s %8d %8d" "in the ECO database" [dict size $eco_cells
 foreach kind {added removed moved resized} {
     puts $report [format "%-28s %8d %8d" $kind [llength [dict get $cells $kind]] [llength [dict get $fill $kind]]]
 }
-puts $report [format "%-28s %8d" "added, moved or resized" $changed]
+puts $report [format "%-28s %8d" [expr {$metal_only ? "changed, fill included" : "added, moved or resized"}] $changed]
 puts $report [format "%-28s %8d" "limit" $limit]
 foreach kind {added removed moved resized} {
     puts $report "\n$kind:"
@@ -75,9 +83,11 @@ foreach kind {added removed moved resized} {
 close $report
 
 set summary "[llength [dict get $cells added]] added, [llength [dict get $cells moved]] moved,\
-    [llength [dict get $cells resized]] resized, [llength [dict get $cells removed]] removed (fill not counted)"
+    [llength [dict get $cells resized]] resized, [llength [dict get $cells removed]] removed\
+    ([expr {$metal_only ? "fill counted" : "fill not counted"}])"
+set counted [expr {$metal_only ? "cells or fill changed" : "cells added, moved or resized"}]
 if {$changed > $limit} {
-    puts "eco_count: FAIL, $changed cells added, moved or resized against a limit of $limit: $summary"
+    puts "eco_count: FAIL, $changed $counted against a limit of $limit: $summary"
     exit 1
 }
-puts "eco_count: PASS, $changed cells added, moved or resized, limit $limit: $summary"
+puts "eco_count: PASS, $changed $counted, limit $limit: $summary"

@@ -1,106 +1,13 @@
 # ============================================================================
 # eco_erasure.tcl  tone-erasure netlist edit on the routed database
 # ============================================================================
-set input_db $::env(BASE_DB)
-source flow/load.tcl
-set ::clock_tree_built 1
-source $rc_script
-source flow/reports.tcl
-routing_model
-set block [ord::get_db_block]
-set out_dir $::env(OUT_DIR)
-set report_dir $out_dir/reports
-file mkdir $report_dir/base
+set input_db   $::env(BASE_DB)
+set input_spef $::env(BASE_SPEF)
+set start_dir  base
+source flow/eco_edit.tcl
 
 set fanout_limit 8
 set flop_suffix  {$_DFF_P_}
-
-# ----------------------------------------------------------------------------
-# Base timing
-# ----------------------------------------------------------------------------
-# The parasitics are read ahead of the constraints, whose port budgets count
-# from the mean clock arrival, as the sign-off reads them. The clock tree is
-# frozen, so the budgets hold for the edited layout too.
-source flow/extraction.tcl
-read_corner_spefs $::env(BASE_SPEF)
-read_sdc constraints/func.sdc
-stage_timing_report $report_dir/base func
-
-# ----------------------------------------------------------------------------
-# Netlist helpers
-# ----------------------------------------------------------------------------
-# Flattened names keep the escaped brackets of the synthesized netlist.
-proc bit {name index} {
-    return "$name\\\[$index\\\]"
-}
-
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "eco_erasure: no instance $name" }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_erasure: [$inst getName]/$pin is not connected" }
-    return [$iterm getNet]
-}
-
-# Verilog gives nets and cells one name space.
-proc add_net {name} {
-    set block [ord::get_db_block]
-    set net [odb::dbNet_create $block $name]
-    if {$net eq "NULL" || [$block findInst $name] ne "NULL"} { error "eco_erasure: the name $name is taken" }
-    return $net
-}
-
-proc add_cell {master name point} {
-    global new_cells
-    set cell_master [[ord::get_db] findMaster $master]
-    if {$cell_master eq "NULL"} { error "eco_erasure: no cell $master" }
-    set inst [odb::dbInst_create [ord::get_db_block] $cell_master $name]
-    if {$inst eq "NULL" || [[ord::get_db_block] findNet $name] ne "NULL"} { error "eco_erasure: the name $name is taken" }
-    lassign $point x y
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    dict set new_cells $name $inst
-    return $inst
-}
-
-proc connect {inst pins} {
-    foreach {pin net} $pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} { error "eco_erasure: [[$inst getMaster] getName] has no pin $pin" }
-        $iterm connect $net
-    }
-}
-
-proc centroid {insts} {
-    set x 0.0
-    set y 0.0
-    foreach inst $insts {
-        lassign [$inst getLocation] ix iy
-        set x [expr {$x + $ix}]
-        set y [expr {$y + $iy}]
-    }
-    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
-}
-
-proc distance {inst point} {
-    lassign [$inst getLocation] x y
-    expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
-}
-
-proc input_loads {net} {
-    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return "NULL"
-}
 
 proc is_repeater {inst} {
     regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
@@ -344,6 +251,40 @@ foreach tone {0 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Revision ID
+# ----------------------------------------------------------------------------
+# ID reads 0x5443_4D02. Bit 0 of the read data is the ID select ORed with
+# the core's read data (an o21ai whose B1 is the inverted select), and bit 1
+# the core's alone (a nor2b). An answer from the core and an ID answer are
+# exclusive, so bit 0 loses the select by tying B1 high, and bit 1 gains it
+# through a nand2b behind the nor2b.
+set id_flops [lmap index {0 1} { find_inst "[bit u_apb_regs.apb_prdata $index]\$_DFF_PN0_" }]
+set id_gates [lmap flop $id_flops { net_driver [pin_net $flop D] }]
+lassign $id_gates bit0_gate bit1_gate
+if {$bit0_gate eq "NULL" || [[$bit0_gate getMaster] getName] ne "sg13g2_o21ai_1" ||
+    $bit1_gate eq "NULL" || [[$bit1_gate getMaster] getName] ne "sg13g2_nor2b_1"} {
+    error "eco_erasure: the read data bits 0 and 1 are not the o21ai and nor2b that the ID edit expects"
+}
+set select_n [pin_net $bit0_gate B1]
+set select_driver [net_driver $select_n]
+if {$select_driver eq "NULL" || [[$select_driver getMaster] getName] ne "sg13g2_nand3_1"} {
+    error "eco_erasure: the ID select of read data bit 0 is not a nand3"
+}
+set id_high [add_net u_apb_regs.id_revision_high]
+connect [add_cell sg13g2_tiehi u_apb_regs.id_revision_tie [$bit0_gate getLocation]] [list L_HI $id_high]
+[$bit0_gate findITerm B1] disconnect
+connect $bit0_gate [list B1 $id_high]
+
+set bit1_flop [lindex $id_flops 1]
+set bit1_data [add_net [bit u_apb_regs.id_revision_data 1]]
+set bit1_or [add_cell sg13g2_nand2b_1 [bit u_apb_regs.id_revision_or 1] [$bit1_gate getLocation]]
+[$bit1_flop findITerm D] disconnect
+connect $bit1_or [list A_N [pin_net $bit1_gate Y] B $select_n Y $bit1_data]
+connect $bit1_flop [list D $bit1_data]
+lappend hold_pins [$bit1_flop findITerm D]
+lappend edit_log "[$bit0_gate getName]/B1 tied high, [$bit1_or getName] ORs the ID select into read data bit 1"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each flag register follows the nearest BMU register of a core_clk chain,
@@ -358,7 +299,8 @@ foreach line [split [string trim [read $chain_file]] \n] {
 close $chain_file
 
 set scan_flops [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![dict exists $new_cells [$inst getName]] ? $inst : [continue]}
+    expr {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![dict exists $new_cells [$inst getName]] &&
+          ![string match spare_* [$inst getName]] ? $inst : [continue]}
 }]
 
 foreach stage {map error distance} {
@@ -422,11 +364,17 @@ close $listing
 # placement estimates differed from it by 0.2 ns on the clock trunks of the
 # BMU gates. Edited nets carry no wire load, so the slack is pessimistic.
 set hold_margin 0.05
+
+# Pins in name order, not in the address order of their objects, which
+# differs from run to run
+proc compare_pins {a b} {
+    string compare "[[$a getInst] getName]/[[$a getMTerm] getName]" "[[$b getInst] getName]/[[$b getMTerm] getName]"
+}
 set cells [sta_cell_map]
 set hold_cells [dict create]
 for {set round 0} {$round < [llength $hold_delay_cells]} {incr round} {
     set short {}
-    foreach iterm [lsort -unique $hold_pins] {
+    foreach iterm [lsort -unique -command compare_pins $hold_pins] {
         set pin [[dict get $cells [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
         set slacks [lmap corner {slow fast} { worst_hold_slack [list $pin] $corner }]
         set slacks [lmap slack $slacks { expr {$slack eq "none" ? [continue] : $slack} }]
@@ -477,10 +425,7 @@ dict for {name inst} $new_cells {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -allow_congestion
+reroute $touched
 
 set report [open $report_dir/eco_cells.txt w]
 puts $report "cells added:       [dict size $new_cells]"
@@ -519,29 +464,6 @@ check_antennas -report_file $report_dir/antenna.txt
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Views
+# Views and reports
 # ----------------------------------------------------------------------------
-# The database is written before extraction, which drops the router's
-# patches.
-set eco_name ${design_name}_eco
-write_db $out_dir/$eco_name.odb
-write_def $out_dir/$eco_name.def
-write_verilog -remove_cells $fill_cells $out_dir/$eco_name.v
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-extract_corners $out_dir/$eco_name.spef
-read_corner_spefs $out_dir/$eco_name.spef
-stage_timing_report $report_dir func
-stage_area_report $report_dir $block
-
-# Worst paths through the new cells
-set cells [sta_cell_map]
-set eco_pins [get_pins -of_objects [lmap name [dict keys $new_cells] { dict get $cells $name }]]
-foreach corner {slow fast} {
-    foreach delay {max min} {
-        report_checks -path_delay $delay -scenes $corner -through $eco_pins -group_path_count 5 \
-            -fields {slew cap fanout} -digits 3 > $report_dir/paths_eco_${corner}_$delay.txt
-    }
-}
+write_revision $out_dir ${design_name}_eco $report_dir [dict keys $new_cells]

@@ -23,6 +23,32 @@ proc extract_corners {spef} {
     }
 }
 
+# Estimates before extraction use the platform's layer RC. Each corner gets
+# it with the same capacitance scale, so that repair on global routes sees
+# the slow corner that the ECO stage and the sign-off time.
+proc corner_wire_rc {rc_script} {
+    global corner_capacitance
+    set handle [open $rc_script]
+    set text [read $handle]
+    close $handle
+    set layers [regexp -all -inline -lineanchor \
+        {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text]
+    set wires [regexp -all -inline -lineanchor \
+        {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $text]
+    if {[llength $layers] != 5 * 4 || [llength $wires] != 2 * 4} {
+        error "extraction: $rc_script has not the five layers and two wire models expected"
+    }
+    dict for {corner scale} $corner_capacitance {
+        foreach {line layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {line kind resistance capacitance} $wires {
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+
 proc read_corner_spefs {spef} {
     global corner_capacitance
     foreach corner [dict keys $corner_capacitance] {

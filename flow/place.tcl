@@ -7,6 +7,8 @@ set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 read_sdc constraints/func.sdc
 source $rc_script
+source flow/extraction.tcl
+corner_wire_rc $rc_script
 source flow/reports.tcl
 source flow/reset_tree.tcl
 set block [ord::get_db_block]
@@ -19,11 +21,12 @@ flow_limits
 set_routing_layers -signal $routing_layer_min-$routing_layer_max
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Spare cells and global placement
 # ----------------------------------------------------------------------------
 # Timing-driven, so that the nets of the worst paths are weighted and kept
 # short, and at a density that spreads the cells over the free area, which
 # they fill to about 40%, instead of packing the channel mouths.
+source flow/spare_cells.tcl
 global_placement -density $place_density -routability_driven -timing_driven
 
 # ----------------------------------------------------------------------------

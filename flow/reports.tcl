@@ -128,7 +128,8 @@ proc report_clock_tree {dir block} {
             set arrivals {}
             foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
                 if {![get_property $pin is_register_clock] || [get_property $pin lib_pin_name] ne "CLK"} continue
-                if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+                set clocks [get_property $pin clocks]
+                if {![llength $clocks] || [get_name [lindex $clocks 0]] ne $clock} continue
                 lappend arrivals [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
             }
             set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

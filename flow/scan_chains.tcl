@@ -50,6 +50,7 @@ close $wrapper_file
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} { lappend flops $inst }
 }
 

@@ -126,6 +126,29 @@ set scan_domains          {core_clk apb_clk}
 set scan_chains_per_domain 4
 set scan_band_height      20.0
 
+# Spare cells for metal-only changes, in islands over the standard-cell
+# area. Every cell must lie within 200 um of an island (Manhattan). The
+# cover is planned at 180 um between sample points 20 um apart, which leaves
+# room for a cell between samples. Islands keep out of channels narrower
+# than spare_channel between two macros (the survivor and tone channels)
+# and out of the band in front of each macro's pin edge, where run 011's
+# congestion map was hottest, except where no other site reaches a cell.
+set spare_design_reach    180.0
+set spare_sample_step     20.0
+set spare_channel         150.0
+set spare_pin_band        40.0
+set spare_tie_fanout      8
+set spare_mix {
+    sg13g2_sdfrbpq_1 1
+    sg13g2_nand2_1   2
+    sg13g2_nand2b_1  1
+    sg13g2_nor2_1    1
+    sg13g2_inv_1     1
+    sg13g2_o21ai_1   1
+    sg13g2_a21oi_1   1
+    sg13g2_buf_8     1
+}
+
 # The core reset is distributed by a planned tree (reset_tree.tcl), one
 # cell per level from the leaves up.
 set reset_net             rst_n

@@ -673,6 +673,25 @@ def unpack_tones(word, bits):
 
 
 # ============================================================================
+# Registers
+# ============================================================================
+
+REVISION_IDS = {"base": 0x54434D01, "tone_erasure": 0x54434D02, "metal": 0x54434D03}
+
+
+def sticky_status(flags, set_bits, clear_bits):
+    """STATUS sticky bits after one core_clk cycle.  clear_bits are the write
+    data of a STATUS write granted in the cycle, else 0.  A bit set in the
+    cycle of its clearing write stays set."""
+    return (flags & ~clear_bits) | set_bits
+
+
+def rx_stalled_set(fft_valid, fft_ready):
+    """Set term of RX_STALLED, STATUS bit 4 of the metal revision."""
+    return fft_valid & ~fft_ready & 1
+
+
+# ============================================================================
 # Self-test
 # ============================================================================
 
@@ -882,6 +901,42 @@ class SelfTest:
                         np.array_equal(decisions, shadow) and spread <= 3 * limit,
                         f"largest spread {spread}, 3M = {3 * limit}, 2^(W-1) = {1 << (width - 1)}")
 
+    def registers(self):
+        ids = list(REVISION_IDS.values())
+        self.report("revision IDs are TCM and the revision number",
+                    all(value >> 8 == 0x54434D and value & 0xFF == number + 1 for number, value in enumerate(ids)),
+                    " ".join(f"{name} {value:08x}" for name, value in REVISION_IDS.items()))
+
+        # One cycle at a time against the rule written out over a sequence:
+        # the flag is 1 when the last stall comes no earlier than the last
+        # clearing write.
+        rng = np.random.default_rng(4)
+        valid, ready, clear = rng.integers(0, 2, size=(3, 4000))
+        clear = clear & (rng.random(4000) < 0.1)
+        flag = 0
+        good = True
+        last_stall = -1
+        last_clear = -1
+        for cycle in range(len(valid)):
+            flag = int(sticky_status(flag, rx_stalled_set(valid[cycle], ready[cycle]), clear[cycle]))
+            if valid[cycle] and not ready[cycle]:
+                last_stall = cycle
+            if clear[cycle]:
+                last_clear = cycle
+            good = good and flag == int(last_stall >= 0 and last_stall >= last_clear)
+        same_cycle = int(((valid == 1) & (ready == 0) & (clear == 1)).sum())
+        self.report("RX_STALLED set, hold and clear", good, f"{len(valid)} cycles, {same_cycle} stalls "
+                    "in the cycle of a clearing write")
+
+        steps = [(0, 0, 0, 0), (0, 1, 0, 0), (1, 1, 0, 0), (1, 0, 0, 1), (0, 0, 0, 1), (0, 0, 1, 0),
+                 (1, 0, 0, 1), (1, 0, 1, 1), (0, 1, 1, 0)]
+        flag = 0
+        good = True
+        for fft_valid, fft_ready, cleared, expected in steps:
+            flag = int(sticky_status(flag, rx_stalled_set(fft_valid, fft_ready), cleared))
+            good = good and flag == expected
+        self.report("RX_STALLED steps, stall in a clearing cycle", good)
+
     def erasure(self, widths):
         rng = np.random.default_rng(3)
         load_v, load_w = random_tone_maps(rng, 8)
@@ -966,6 +1021,7 @@ def self_test():
     test.loopback(widths)
     test.modulo_acs(widths)
     test.erasure(widths)
+    test.registers()
     print(f"{'FAILED' if test.failures else 'PASSED'}: {test.failures} failing checks")
     return 1 if test.failures else 0
 

@@ -413,9 +413,9 @@ width, so the files are generated again whenever the width changes.
 
    python3 model/gen_cases.py --out tests/cases --metric-width {width}
 
-The erasure case is for the tone-erasure revision (Crediton-TCM
-Specification, section 13), and the model decodes it with ``tone_erasure``
-set.  Every other case is for both revisions.
+The erasure case is for the tone-erasure and metal revisions (Crediton-TCM
+Specification, sections 13 and 14), and the model decodes it with
+``tone_erasure`` set.  Every other case is for every revision.
 
 2 Files
 =======
@@ -450,8 +450,10 @@ symbols of the case.
 
 The expected ``STATUS`` bits are the two map-invalid bits and the two
 last-error bits after the whole case, with the last flags driven as the files
-give them.  In ``rx_last_word.hex`` words are counted from 0 over all symbols
-of the case, and ``ffff`` marks a pair that carries no data bits.
+give them.  ``RX_STALLED`` (bit 4, metal revision) depends on the timing of
+the testbench's streams, not on the case, and is not given.  In
+``rx_last_word.hex`` words are counted from 0 over all symbols of the case,
+and ``ffff`` marks a pair that carries no data bits.
 
 The transmit and receive streams of a case are independent.  Except in the
 maxdist case, the FFT input is the model's transmit output for the same
@@ -464,7 +466,7 @@ values, which the datapath ignores.  The spare bits of the transmit map are
 random in the random and erasure cases.  Those of the receive map mark the
 erased tones in the erasure case and are 0 in the others.  The base revision
 ignores them, so for the erasure case it must give ``rx_words_base.hex``
-instead of ``rx_words.hex``, and every other file holds for both revisions.
+instead of ``rx_words.hex``, and every other file holds for every revision.
 
 3 Cases
 =======
