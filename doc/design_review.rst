@@ -265,7 +265,8 @@ that shows it.
        sites in the survivor and tone channels and in the bands in front of
        the macro pin edges used only where nothing else reaches. Each island
        holds a scan flop with reset, two ``nand2``, a ``nand2b``, a ``nor2``,
-       an inverter, an ``o21ai``, an ``a21oi``, a ``buf_8`` and their tie
+       an inverter, an ``o21ai``, an ``a21oi``, a ``buf_8``, two antenna
+       diodes for the new routes of a metal-only change, and their tie
        cells. ``check-spare-cells`` measures the distance from every logic
        cell to its nearest spare cell and counts the spares in use.
      - RUN012_D1

@@ -27,6 +27,7 @@ COLOURS = np.array([[20, 40, 120], [40, 160, 90], [230, 220, 50], [240, 140, 30]
 NO_CAPACITY = (70, 70, 70)
 OVERFLOW = (255, 0, 255)
 OUTLINE = (255, 255, 255)
+SPARE = (0, 255, 255)
 
 
 def fail(message):
@@ -35,12 +36,14 @@ def fail(message):
 
 
 def read_csv(path):
-    macros, layers, rows, gcell = {}, {}, [], None
+    macros, spares, layers, rows, gcell = {}, {}, {}, [], None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if line.startswith("# macro"):
                 macros[words[2]] = [float(value) for value in words[3:7]]
+            elif line.startswith("# spare"):
+                spares[words[2]] = [float(value) for value in words[3:7]]
             elif line.startswith("# layer"):
                 layers[words[2]] = DIRECTIONS[words[3]]
             elif line.startswith("# gcell"):
@@ -53,7 +56,7 @@ def read_csv(path):
     missing = {row[4] for row in rows} - set(layers)
     if missing:
         fail(f"{path} has gcells on layers {sorted(missing)} without a header line")
-    return macros, layers, rows, gcell
+    return macros, spares, layers, rows, gcell
 
 
 def usage_grids(layers, rows, region):
@@ -96,16 +99,36 @@ def text(image, x, y, string, scale=2):
         x += 4 * scale
 
 
-def panel(values, edges_x, edges_y, macros):
+def pixel_box(box, edges_x, edges_y, height):
+    x0, y0, x1, y1 = box
+    if x0 >= edges_x[-1] or x1 <= edges_x[0] or y0 >= edges_y[-1] or y1 <= edges_y[0]:
+        return None
+    left, right = np.interp([x0, x1], edges_x, np.arange(len(edges_x)) * PIXELS).round().astype(int)
+    bottom, top = height - np.interp([y0, y1], edges_y, np.arange(len(edges_y)) * PIXELS).round().astype(int)
+    return left, right, top, bottom
+
+
+def panel(values, edges_x, edges_y, macros, spares):
     image = np.repeat(np.repeat(colour(values), PIXELS, axis=0), PIXELS, axis=1)[::-1]
     height, width = image.shape[:2]
-    for x0, y0, x1, y1 in macros.values():
-        if x0 >= edges_x[-1] or x1 <= edges_x[0] or y0 >= edges_y[-1] or y1 <= edges_y[0]:
+    for box in macros.values():
+        found = pixel_box(box, edges_x, edges_y, height)
+        if found is None:
             continue
-        left, right = np.interp([x0, x1], edges_x, np.arange(len(edges_x)) * PIXELS).round().astype(int)
-        bottom, top = height - np.interp([y0, y1], edges_y, np.arange(len(edges_y)) * PIXELS).round().astype(int)
+        left, right, top, bottom = found
         image[max(top, 0):bottom, [max(left, 0), min(right, width - 1)]] = OUTLINE
         image[[max(top, 0), min(bottom, height - 1)], max(left, 0):right] = OUTLINE
+
+    # Islands are drawn at least three pixels wide, so that they show
+    for box in spares.values():
+        found = pixel_box(box, edges_x, edges_y, height)
+        if found is None:
+            continue
+        left, right, top, bottom = found
+        middle_x, middle_y = (left + right) // 2, (top + bottom) // 2
+        left, right = min(left, middle_x - 1), max(right, middle_x + 2)
+        top, bottom = min(top, middle_y - 1), max(bottom, middle_y + 2)
+        image[max(top, 0):min(bottom, height), max(left, 0):min(right, width)] = SPARE
     return image
 
 
@@ -130,7 +153,7 @@ def main():
                         help="region in um, by default the survivor column and 150 um round it")
     arguments = parser.parse_args()
 
-    macros, layers, rows, gcell = read_csv(arguments.csv)
+    macros, spares, layers, rows, gcell = read_csv(arguments.csv)
     if arguments.region:
         region = arguments.region
     else:
@@ -142,7 +165,7 @@ def main():
     usage, edges_x, edges_y = usage_grids(layers, rows, region)
 
     # Panels side by side, legend below
-    panels = [panel(values, edges_x, edges_y, macros) for values in usage]
+    panels = [panel(values, edges_x, edges_y, macros, spares) for values in usage]
     height, width = panels[0].shape[:2]
     image = np.zeros((height + 110, 2 * width + 30, 3), np.uint8)
     image[30:30 + height, 10:10 + width] = panels[0]
@@ -158,7 +181,7 @@ def main():
         text(image, 10 + int(fraction * 290), top + 22, label)
     text(image, 350, top + 22, ">100%")
     text(image, 420, top + 22, "none")
-    text(image, 480, top + 4, "grey: no capacity, white: macro outlines")
+    text(image, 480, top + 4, "grey: no capacity, white: macro outlines, cyan: spare islands")
     text(image, 10, top + 44, f"demand / capacity per gcell of {gcell:.1f} um, x {edges_x[0]:.0f} to "
          f"{edges_x[-1]:.0f}, y {edges_y[0]:.0f} to {edges_y[-1]:.0f} um")
 

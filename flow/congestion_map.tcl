@@ -215,6 +215,24 @@ foreach macro $macros {
     lassign $macro inst_name xmin ymin xmax ymax
     puts $csv "# macro $inst_name [micron $xmin] [micron $ymin] [micron $xmax] [micron $ymax]"
 }
+
+# Islands of spare cells, as the box of each island's cells
+set islands [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> island]} continue
+    set box [$inst getBBox]
+    if {[dict exists $islands $island]} {
+        lassign [dict get $islands $island] xmin ymin xmax ymax
+        dict set islands $island [list [expr {min($xmin, [$box xMin])}] [expr {min($ymin, [$box yMin])}] \
+            [expr {max($xmax, [$box xMax])}] [expr {max($ymax, [$box yMax])}]]
+    } else {
+        dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+dict for {island box} $islands {
+    lassign $box xmin ymin xmax ymax
+    puts $csv "# spare spare_$island [micron $xmin] [micron $ymin] [micron $xmax] [micron $ymax]"
+}
 puts $csv "x0,y0,x1,y1,layer,demand,capacity"
 
 set cells {}

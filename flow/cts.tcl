@@ -38,7 +38,82 @@ foreach inst [$block getInsts] {
 # round the macro's east end (0.25 pF, 1.57 ns of slew, the flops clocked
 # 1.8 ns late). Each gate moves to the median of its sinks, so that only its
 # enable, which timing repair can buffer, runs far.
+#
+# A gate whose sinks lie on both sides of a macro is cloned for each group
+# that lies apart, so that no gated tree runs round a macro. In the first
+# trial of run 012 the capture flops of survivor bank 2 lay north of
+# u_surv2, in the gap east of the survivor column and in the channel south
+# of u_surv1, and their one tree clocked some of them 1.44 ns after the
+# mean. Two sinks belong to one group when they lie within
+# gate_group_reach of each other and the straight line between them
+# crosses no macro. The largest group stays with the gate.
+set macro_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+
+proc crosses_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    for {set step 0} {$step <= 16} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / 16.0}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / 16.0}]
+        foreach box $macro_boxes {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc sink_groups {sinks reach} {
+    set count [llength $sinks]
+    for {set index 0} {$index < $count} {incr index} { set parent($index) $index }
+    for {set first 0} {$first < $count} {incr first} {
+        lassign [[[lindex $sinks $first] getInst] getLocation] x0 y0
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            lassign [[[lindex $sinks $second] getInst] getLocation] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > $reach || [crosses_macro $x0 $y0 $x1 $y1]} continue
+            set a $first
+            while {$parent($a) != $a} { set a $parent($a) }
+            set b $second
+            while {$parent($b) != $b} { set b $parent($b) }
+            if {$a != $b} { set parent($b) $a }
+        }
+    }
+    set groups [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+        set root $index
+        while {$parent($root) != $root} { set root $parent($root) }
+        dict lappend groups $root [lindex $sinks $index]
+    }
+    lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [dict values $groups]
+}
+
+set gate_group_reach [ord::microns_to_dbu 150.0]
+set clones 0
+set original_gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]} }]
+foreach gate $original_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set groups [sink_groups $sinks $gate_group_reach]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+        set clone_net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+        $clone_net setSigType CLOCK
+        foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        [$clone findITerm GCLK] connect $clone_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation {*}[$gate getLocation]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+global_connect
+puts "cts: $clones clock gates cloned for sinks apart from the rest"
+
 set moves [open $stage_dir/reports/clock_gates.txt w]
+puts $moves "clones for sink groups apart: $clones"
 puts $moves [format "%-52s %6s %9s" gate sinks "move, um"]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue

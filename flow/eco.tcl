@@ -59,6 +59,33 @@ foreach pin [concat [all_registers -edge_triggered -clock_pins] $gate_clock_pins
 }
 puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
 
+# Register clock pins far later than the mean of their clock. The tree
+# builder does not see the macros: in the first trial of run 012 it hung the
+# capture flops of u_rx_survivor.g_capture[2], north of u_surv2, on leaves
+# in the channel south of u_surv1, and they were clocked 1.44 ns after the
+# mean at the slow corner, over the sign-off's 1.2 ns of port register skew
+# in shift mode, where every register is a port register. In func rounds
+# such pins move to a buffer or delay cell beside them, fed from the nearest
+# net of the same tree, and the cell is the one whose arrival lands nearest
+# the mean. The arrivals are those of the slow corner, the latest.
+set late_bound 0.9
+set late_cells [list sg13g2_buf_8 {*}$hold_delay_cells]
+set late_sinks {}
+if {$mode eq "func"} {
+    foreach clock {core_clk apb_clk} {
+        set pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin} }]
+        set clock_arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+        set mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
+        foreach pin $pins arrival $clock_arrivals {
+            if {$arrival > $mean + $late_bound} { lappend late_sinks [list $pin $mean] }
+        }
+    }
+}
+set late_names [lmap sink $late_sinks { get_full_name [lindex $sink 0] }]
+set slow_sinks [lmap pin $slow_sinks { expr {[get_full_name $pin] in $late_names ? [continue] : $pin} }]
+puts "eco: [llength $late_sinks] register clock pins over $late_bound ns after the mean"
+
 # SRAM clock pins over the same limit. The tap search in the clock-tree stage
 # measures its reach as a straight distance, so a tap can lie on the far side
 # of its macro: in run 009 u_surv1's tap wire ran round the macro for 0.225 pF
@@ -187,6 +214,7 @@ foreach line [split $text \n] {
 puts "eco: [dict size $weak_drivers] weak buffers on nets over $weak_slew_bound ns of slew"
 
 if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
+    ![llength $late_sinks] &&
     ![llength $slow_gates] && ![llength $slow_macro_clocks] && ![dict size $weak_drivers] && ![llength $early_macros]} {
     puts "eco: no timing miss, antenna violation, slow clock pin, SRAM pin over its limit, early SRAM clock or weak buffer, database unchanged"
     write_db $stage_dir/$design_name.odb
@@ -233,34 +261,129 @@ foreach pin $slow_gates {
         -buffer_name clock_gate_buffer -net_name clock_gate_net
 }
 
-# Slow clock pins of one net within 40 um of each other share a buffer
-set by_net [dict create]
-foreach pin $slow_sinks {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend by_net [[$iterm getNet] getName] [list $x $y $pin]
-}
-set reach [ord::microns_to_dbu 40.0]
-set sink_buffers 0
-dict for {net_name sinks} $by_net {
-    while {[llength $sinks]} {
-        lassign [lindex $sinks 0] x0 y0
-        set group {}
-        set rest {}
-        foreach sink $sinks {
-            lassign $sink x y
-            if {abs($x - $x0) + abs($y - $y0) <= $reach && [llength $group] < 8} { lappend group $sink } else { lappend rest $sink }
-        }
-        set xs [lmap sink $group { lindex $sink 0 }]
-        set ys [lmap sink $group { lindex $sink 1 }]
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $group { lindex $sink 2 }] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_sink_buffer -net_name clock_sink_net
-        incr sink_buffers
-        set sinks $rest
+# Clock pins of one net within 40 um of each other, in groups of up to 8,
+# each group with its centre in um
+proc pin_groups {pins} {
+    set by_net [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend by_net [[$iterm getNet] getName] [list $x $y $pin]
     }
+    set reach [ord::microns_to_dbu 40.0]
+    set groups {}
+    dict for {net_name sinks} $by_net {
+        while {[llength $sinks]} {
+            lassign [lindex $sinks 0] x0 y0
+            set group {}
+            set rest {}
+            foreach sink $sinks {
+                lassign $sink x y
+                if {abs($x - $x0) + abs($y - $y0) <= $reach && [llength $group] < 8} { lappend group $sink } else { lappend rest $sink }
+            }
+            set xs [lmap sink $group { lindex $sink 0 }]
+            set ys [lmap sink $group { lindex $sink 1 }]
+            lappend groups [list [lmap sink $group { lindex $sink 2 }] \
+                [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+                [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+            set sinks $rest
+        }
+    }
+    return $groups
+}
+
+# The net at the top of a chain of buffers: a port's net, or a clock gate's
+# output
+proc clock_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} { return [$net getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return "NULL"
+}
+
+# Late register clock pins. A group moves only to a net that existed before
+# this round, whose driver lies at least 50 um nearer than its own and
+# switches at least 0.2 ns before the mean, so that no move hangs on
+# another. The nets that the pins leave are routed again.
+set late_buffers 0
+set late_nets {}
+set late_mean [dict create]
+foreach sink $late_sinks { dict set late_mean [get_full_name [lindex $sink 0]] [lindex $sink 1] }
+set candidates {}
+set cells [sta_cell_map]
+foreach candidate [clock_nets $block] {
+    set driver [net_driver_inst $candidate]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set output [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set loads [llength [lmap iterm [$candidate getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    lappend candidates [list $candidate [clock_source $candidate] $driver \
+        [get_property [[dict get $cells [$driver getName]] find_pin [[$output getMTerm] getName]] arrival_max_rise] $loads]
+}
+foreach group [pin_groups [lmap sink $late_sinks { lindex $sink 0 }]] {
+    lassign $group pins x y
+    set point [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set source [clock_source $net]
+    set mean [dict get $late_mean [get_full_name [lindex $pins 0]]]
+    lassign [[net_driver_inst $net] getLocation] cx cy
+    set best ""
+    set best_reach [expr {abs($cx - [lindex $point 0]) + abs($cy - [lindex $point 1]) - [ord::microns_to_dbu 50.0]}]
+    set index 0
+    foreach entry $candidates {
+        lassign $entry candidate candidate_source driver arrival loads
+        if {$candidate_source eq $source && $candidate ne $net && $loads < 8 && $arrival < $mean - 0.2} {
+            lassign [$driver getLocation] dx dy
+            set reach [expr {abs($dx - [lindex $point 0]) + abs($dy - [lindex $point 1])}]
+            if {$reach < $best_reach} {
+                set best $index
+                set best_reach $reach
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        puts "eco: no earlier net of $source near [llength $pins] late clock pins on [$net getName]"
+        continue
+    }
+    set target [lindex $candidates $best 0]
+    lset candidates $best 4 [expr {[lindex $candidates $best 4] + 1}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name late_clock_buffer -net_name late_clock_net
+    set buffer [net_driver_inst [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $target
+    lappend late_nets [$net getName]
+    set best_cell ""
+    set best_error 1e9
+    foreach master $late_cells {
+        replace_cell [$buffer getName] $master
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        if {abs($latest - $mean) < $best_error} {
+            set best_cell $master
+            set best_error [expr {abs($latest - $mean)}]
+        }
+    }
+    replace_cell [$buffer getName] $best_cell
+    puts [format "eco: %d late clock pins of %s on %s (%s) from %s, %.3f ns from the mean" [llength $pins] \
+        [$net getName] [$buffer getName] $best_cell [$target getName] $best_error]
+    incr late_buffers
+}
+puts "eco: $late_buffers buffers for [llength $late_sinks] late clock pins"
+
+# Slow clock pins share a buffer beside them
+set sink_buffers 0
+foreach group [pin_groups $slow_sinks] {
+    lassign $group pins x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_sink_buffer -net_name clock_sink_net
+    incr sink_buffers
 }
 puts "eco: $sink_buffers buffers beside [llength $slow_sinks] slow clock pins"
 
@@ -334,6 +457,8 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
+
+foreach name $late_nets { dict set touched $name [$block findNet $name] }
 
 # The touched nets lose their wires, so that the router takes them again.
 dict for {name net} $touched {

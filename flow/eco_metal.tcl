@@ -63,7 +63,7 @@ proc take_spare {master point} {
     lappend used_spares $best
     $best setDoNotTouch 0
     lappend edit_log [format "%-12s %-18s %7.1f um from its target" [$best getName] $master \
-        [ord::dbu_to_microns $best_reach]]
+        [ord::dbu_to_microns [expr {round($best_reach)}]]]
     return $best
 }
 
@@ -223,7 +223,7 @@ foreach net [list $set_n $flag $read_term_n $keep_n $next $wdata_n] {
     set driver [net_driver $net]
     set span 0
     foreach iterm [input_pins $net] { set span [expr {max($span, [distance [$iterm getInst] [$driver getLocation]])}] }
-    if {[ord::dbu_to_microns $span] <= $buffer_reach} continue
+    if {[ord::dbu_to_microns [expr {round($span)}]] <= $buffer_reach} continue
     set buffer [take_spare sg13g2_buf_8 [$driver getLocation]]
     set far [add_net "[$net getName]_far"]
     set loads [input_pins $net]
@@ -232,7 +232,7 @@ foreach net [list $set_n $flag $read_term_n $keep_n $next $wdata_n] {
         $iterm connect $far
     }
     rewire $buffer [list A $net X $far]
-    lappend edit_log "[$net getName] spans [format %.0f [ord::dbu_to_microns $span]] um, driven on by [$buffer getName]"
+    lappend edit_log "[$net getName] spans [format %.0f [ord::dbu_to_microns [expr {round($span)}]]] um, driven on by [$buffer getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -240,18 +240,56 @@ foreach net [list $set_n $flag $read_term_n $keep_n $next $wdata_n] {
 # ----------------------------------------------------------------------------
 reroute $touched
 
+set rerouted [dict size $touched]
+puts "eco_metal: [llength $used_spares] spare cells used, $rerouted nets routed again"
+route_details $report_dir $eco_end_iteration
+
+# A long new route can break the antenna ratio. Each net over it takes the
+# spare diode nearest the pin that breaks it, and is routed again.
+proc antenna_violators {report_file} {
+    set violators [dict create]
+    set handle [open $report_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} continue
+        if {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> inst_name]} continue
+        if {[string match *VIOLATED* $line] && ![dict exists $violators $net_name]} {
+            dict set violators $net_name $inst_name
+        }
+    }
+    close $handle
+    return $violators
+}
+
+set round 0
+while {[check_antennas -report_file $report_dir/antenna_$round.txt] && $round < 3} {
+    set violators [antenna_violators $report_dir/antenna_$round.txt]
+    puts "eco_metal: antenna round $round, [dict size $violators] nets over the ratio"
+    global_route -start_incremental -allow_congestion
+    set touched [dict create]
+    dict for {net_name inst_name} $violators {
+        set net [$block findNet $net_name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $inst eq "NULL"} { error "eco_metal: antenna report names $net_name at $inst_name, not found" }
+        set diode [take_spare $antenna_cell [$inst getLocation]]
+        rewire $diode [list A $net]
+        lappend edit_log "[$diode getName] guards $net_name at $inst_name"
+    }
+    incr rerouted [dict size $touched]
+    reroute $touched
+    route_details $report_dir $eco_end_iteration
+    incr round
+}
+if {[check_antennas -report_file $report_dir/antenna.txt]} {
+    error "eco_metal: nets over the antenna ratio after $round rounds of spare diodes"
+}
+
 set report [open $report_dir/eco_cells.txt w]
 puts $report "spare cells used:  [llength $used_spares]"
 puts $report "spare cells free:  [llength $free_spares]"
-puts $report "nets routed again: [dict size $touched]"
+puts $report "nets routed again: $rerouted, and [expr {$round}] antenna rounds"
 puts $report ""
 foreach line $edit_log { puts $report $line }
 close $report
-puts "eco_metal: [llength $used_spares] spare cells used, [dict size $touched] nets routed again"
-
-route_details $report_dir $eco_end_iteration
-set violations [check_antennas -report_file $report_dir/antenna.txt]
-if {$violations} { error "eco_metal: $violations nets over the antenna ratio, and a metal-only edit adds no diode" }
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

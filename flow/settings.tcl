@@ -133,6 +133,8 @@ set scan_band_height      20.0
 # than spare_channel between two macros (the survivor and tone channels)
 # and out of the band in front of each macro's pin edge, where run 011's
 # congestion map was hottest, except where no other site reaches a cell.
+# Two antenna diodes in each island serve the new routes of a metal-only
+# change, which can add no diode of its own.
 set spare_design_reach    180.0
 set spare_sample_step     20.0
 set spare_channel         150.0
@@ -147,6 +149,7 @@ set spare_mix {
     sg13g2_o21ai_1   1
     sg13g2_a21oi_1   1
     sg13g2_buf_8     1
+    sg13g2_antennanp 2
 }
 
 # The core reset is distributed by a planned tree (reset_tree.tcl), one

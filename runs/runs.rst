@@ -33,6 +33,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    010   878e3e2  tone-erasure ECO         +0.066    0         +0.030  n/a       0    85 cells added
    011a  def2520  GDS, SIGNOFF FAIL        +0.026    0         +0.032  0 (GR)    0    641,590
    011   4ae4077  both revisions, PASS     +0.040    0         +0.035  0 (GR)    0    641,929
+   012   71bc86d  sign-off trials, FAIL    +0.106    0         +0.026  0 (GR)    0    657,630
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -57,6 +58,11 @@ sign-off failed on electrical limits only, and its tone-erasure edit did
 not complete. Run 011 built both revisions with one ``make signoff``; its
 timing is the sign-off command's for the base revision (the tone-erasure
 revision: +0.045 ns setup, +0.036 ns hold, 85 cells added).
+
+Run 012 (record ``012_spare_cells.rst``) is the first base revision with
+spare cells, built in the work folder from commit ``71bc86d`` with the
+changes that its record lists. Its timing and area are the sign-off
+command's, whose clock and record checks failed.
 
 ``runs/signoff.csv`` holds the main figures of both revisions from run 011,
 written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);
