@@ -121,7 +121,8 @@ global_route -start_incremental -allow_congestion
 # Revision ID
 # ----------------------------------------------------------------------------
 # ID reads 0x5443_4D03: read data bit 0 takes the ID select again, which the
-# tone-erasure revision had tied off. Its tie cell is left open.
+# tone-erasure revision had tied off. The tie cell keeps its net, now with
+# no load: with no net at all the sign-off counted it as a removed cell.
 set bit0_flop [find_inst "[bit u_apb_regs.apb_prdata 0]\$_DFF_PN0_"]
 set bit0_gate [net_driver [pin_net $bit0_flop D]]
 set bit1_or [find_inst [bit u_apb_regs.id_revision_or 1]]
@@ -134,8 +135,8 @@ set select_n [pin_net $bit1_or B]
 [$bit0_gate findITerm B1] disconnect
 [$bit0_gate findITerm B1] connect $select_n
 touch $select_n
-odb::dbNet_destroy $id_high
-lappend edit_log "[$bit0_gate getName]/B1 back on the ID select [$select_n getName], [$id_tie getName] left open"
+touch $id_high
+lappend edit_log "[$bit0_gate getName]/B1 back on the ID select [$select_n getName], [$id_tie getName] left without a load"
 
 # ----------------------------------------------------------------------------
 # Stall flag
