@@ -61,7 +61,7 @@ read_sdc $sdc_file
 annotate $spef
 
 # Every driver must be annotated, except unused inputs (apb_paddr[1:0]),
-# whose nets have no wire.
+# whose nets have no wire, and open outputs, which the spare cells have.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -69,12 +69,18 @@ if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $anno
     error "views: parasitic annotation not understood"
 }
 set missing {}
+set open_outputs 0
 foreach driver $listed {
     set bterm [$block findBTerm $driver]
     if {$bterm ne "NULL" && [llength [[$bterm getNet] getITerms]] == 0} continue
+    if {$bterm eq "NULL" && [[sta::sta_to_db_pin [get_pins $driver]] getNet] eq "NULL"} {
+        incr open_outputs
+        continue
+    }
     lappend missing $driver
 }
-puts "views: $count unannotated drivers, [expr {$count - [llength $missing]}] of them unused inputs"
+puts "views: $count unannotated drivers, [expr {$count - [llength $missing] - $open_outputs}] of them unused inputs,\
+    $open_outputs open outputs"
 if {[llength $missing] || $partial} {
     error "views: parasitics missing on [llength $missing] drivers and partly on $partial, first [lindex $missing 0]"
 }
