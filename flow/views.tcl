@@ -61,7 +61,9 @@ read_sdc $sdc_file
 annotate $spef
 
 # Every driver must be annotated, except unused inputs (apb_paddr[1:0]),
-# whose nets have no wire, and open outputs, which the spare cells have.
+# whose nets have no wire, and outputs with no load: the spare cells' open
+# outputs, and in the metal revision the tie cell that the tone-erasure
+# revision's ID edit added and the metal edit leaves without a load.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -73,14 +75,17 @@ set open_outputs 0
 foreach driver $listed {
     set bterm [$block findBTerm $driver]
     if {$bterm ne "NULL" && [llength [[$bterm getNet] getITerms]] == 0} continue
-    if {$bterm eq "NULL" && [[sta::sta_to_db_pin [get_pins $driver]] getNet] eq "NULL"} {
-        incr open_outputs
-        continue
+    if {$bterm eq "NULL"} {
+        set net [[sta::sta_to_db_pin [get_pins $driver]] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            incr open_outputs
+            continue
+        }
     }
     lappend missing $driver
 }
 puts "views: $count unannotated drivers, [expr {$count - [llength $missing] - $open_outputs}] of them unused inputs,\
-    $open_outputs open outputs"
+    $open_outputs outputs with no load"
 if {[llength $missing] || $partial} {
     error "views: parasitics missing on [llength $missing] drivers and partly on $partial, first [lindex $missing 0]"
 }
