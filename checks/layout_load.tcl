@@ -34,14 +34,16 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
 }
 
 # A SPEF of another database leaves nets without parasitics, which the timer
-# would time as ideal wires. Unloaded ports are allowed, and so are open
-# outputs, which the spare cells have.
+# would time as ideal wires. Unloaded ports are allowed, and so are outputs
+# with no load: the spare cells' open outputs, and the tie cell that the
+# metal revision leaves without a load.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set unannotated {}
 foreach line [split [string trim [sta::redirect_string_end]] \n] {
     if {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
-        if {[[sta::sta_to_db_pin [get_pins $pin]] getNet] eq "NULL"} continue
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} continue
         lappend unannotated $pin
     } elseif {![regexp {^(Found \d+ (partially )?unannotated drivers\.|\s+\S+)$} $line]} {
         error "parasitics: annotation line not understood: $line"
