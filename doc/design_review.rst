@@ -269,7 +269,10 @@ that shows it.
        diodes for the new routes of a metal-only change, and their tie
        cells. ``check-spare-cells`` measures the distance from every logic
        cell to its nearest spare cell and counts the spares in use.
-     - RUN012_D1
+     - Run 013: 48 islands of 14 cells (576 logic spares and 96 diodes);
+       every logic cell within 178.7 um of a spare; none used in the base
+       and tone-erasure revisions, 11 in the metal revision; no entry in
+       the sign-off configuration needed.
    * - D2
      - medium
      - Base and tone-erasure revisions both read ``ID`` 0x5443_4D01
@@ -278,7 +281,9 @@ that shows it.
        erasure, 0x03 metal revision. The tone-erasure patch and its netlist
        edit move the ID select from read data bit 0 to bit 1, and the metal
        revision takes bit 0 back in metal.
-     - RUN012_D2
+     - Run 013: the sign-off's equivalence of each revision with its own
+       RTL (IDs 0x01, 0x02 and 0x03) passes; the bench of the metal
+       revision reads ID 0x5443_4D03.
    * - D3
      - medium
      - Repair at global route left out the slow corner's capacitance factor
@@ -290,7 +295,10 @@ that shows it.
        factor (``corner_wire_rc``). The global-route stage repairs a second
        time on a fresh route of every net, whose detours the first repair
        had not seen.
-     - RUN012_D3
+     - Run 013: global route ends at +0.062 ns, the ECO's first extraction
+       reads -0.004 ns (1 endpoint, against 43 in run 011), and the ECO
+       changes 62 and 22 cells in two rounds. The first trial of run 012,
+       with the factor but one repair, ended global route at -0.680 ns.
    * - D4
      - medium
      - The ECO stage did not repeat. A rerun from the same commit at 8
@@ -302,7 +310,9 @@ that shows it.
        tone-erasure edit sorted its hold pins the same way.
      - Pins are sorted by name in the ECO stage and in the tone-erasure
        edit.
-     - RUN012_D4
+     - Run 012: a second ECO stage on the same routed database at 8
+       threads, run beside the first on the loaded machine, gave a DEF
+       identical byte for byte.
    * - D5
      - low
      - The release had no name in the repository: a clean checkout holds no

@@ -480,8 +480,8 @@ Macros, pins, clock tree and power grid are frozen for the change, and at
 most 300 cells are added or moved. The ECO adds six flag flops on free sinks
 of the BMU's map, error and distance leaves, joined to ``core_clk`` chains,
 one gate per coset-distance bit, the one-bit-load detection, buffers at
-``u_rxmap``'s spare-bit outputs and delay cells for hold, and then places
-the filler cells again. The ID select leaves the gate of read data bit 0,
+``u_rxmap``'s spare-bit outputs and, where a new link would miss hold, a
+delay cell (none in run 013), and then places the filler cells again. The ID select leaves the gate of read data bit 0,
 whose input is tied by a new tie cell, and a new gate adds it to bit 1, so
 ``ID`` reads 0x5443_4D02.
 
@@ -501,7 +501,7 @@ revision.
 
 Bit 0 of ``ID`` is changed by a wire. Its read data gate takes the ID select
 again, and the tie cell that the tone-erasure revision put in its place
-stays with its output open.
+keeps its net, which has no load.
 
 The flag's flop is the spare flop nearest the flop of ``STATUS`` bit 0
 (index 0 of its island). Its clock comes from a free net of the core clock
@@ -573,10 +573,15 @@ What stays the same and what differs in the three revisions is listed below.
 =====================
 
 The figures in this section come from run 013, the run of record of
-release 1.1. The clock, timing and port figures were taken from ``make
-views``, ``make eco-views`` and ``make metal-views`` in that run, with each
-corner's SPEF file (section 2.3). The sign-off's own figures, on its own extraction,
-are in the README's table and ``runs/signoff.csv``.
+release 1.1. In the first table the slack, power, IR drop and equivalence
+are those of the sign-off runs of ``make signoff``, which extract each
+corner themselves and time with the SDC's 5% derates. The cell counts, scan
+chains, spare cells, rerouted nets and changed layers of that table come
+from the project's checks and layout reports in the same run. The clock, timing
+and port figures of the later tables were taken from ``make views``, ``make
+eco-views`` and ``make metal-views`` in that run, with each corner's SPEF
+file (section 2.3) and the same derates. The sign-off's figures are also
+listed in the README's table and ``runs/signoff.csv``.
 
 The main figures of each revision are listed below with their limits. The
 limit on spare cells in use holds for the base and tone-erasure revisions
@@ -587,50 +592,59 @@ only.
    ====================================================  ==============  ===============  ===============  ===============
    Figure                                                Limit           Base             Tone erasure     Metal
    ====================================================  ==============  ===============  ===============  ===============
-   cells added or moved against the base                 300             n/a              FIGURE added,    n/a
-                                                                                          FIGURE moved
-   cells and filler cells changed against tone erasure   0               n/a              n/a              FIGURE
-   flops                                                                 FIGURE           FIGURE           FIGURE
-   scan chain lengths, chains 0 to 3                                     FIGURE           FIGURE           FIGURE
-   scan chain lengths, chains 4 to 7                                     FIGURE           FIGURE           FIGURE
-   setup slack, worst, sign-off                          0 ns            FIGURE ns        FIGURE ns        FIGURE ns
-   hold slack, worst, sign-off                           0 ns            FIGURE ns        FIGURE ns        FIGURE ns
-   power at the workload, typical corner                                 FIGURE mW        FIGURE mW        FIGURE mW
-   supply current at the workload, 1.20 V                                FIGURE mA        FIGURE mA        FIGURE mA
-   static IR drop on ``VSS``                             3%              FIGURE%          FIGURE%          FIGURE%
-                                                                         (FIGURE mV)      (FIGURE mV)      (FIGURE mV)
-   static IR drop on ``VDD``                             3%              FIGURE%          FIGURE%          FIGURE%
-                                                                         (FIGURE mV)      (FIGURE mV)      (FIGURE mV)
-   equivalence to its own RTL                            proved          FIGURE           FIGURE           FIGURE
-   standard cells after routing                                          FIGURE           FIGURE           FIGURE
-   standard-cell area after routing                                      FIGURE um2       FIGURE um2       FIGURE um2
-   spare cells in use                                    0               FIGURE           FIGURE           FIGURE
-   distance to the nearest spare cell, worst             200 um          FIGURE um        FIGURE um        FIGURE um
-   distance to the nearest spare cell, median                            FIGURE um        FIGURE um        FIGURE um
-   nets routed again by the metal ECO                                    n/a              n/a              FIGURE
-   layers changed against tone erasure                   Metal1 to 5,    n/a              n/a              FIGURE
-                                                         Via1 to 4
+   cells added or moved against the base                 300             n/a              84 added,        n/a
+                                                                                          0 moved
+   cells and filler cells changed against tone erasure   0               n/a              n/a              0
+   flops                                                                 3,851            3,857            3,858
+   scan chain lengths, chains 0 to 3                                     940 each         942, 942, 942    942, 942, 942
+                                                                                          and 940          and 940
+   scan chain lengths, chains 4 to 7                                     23, 23, 22, 23   23, 23, 22, 23   23, 23, 22, 23
+   setup slack, worst, sign-off                          0 ns            +0.210 ns        +0.210 ns        +0.210 ns
+   hold slack, worst, sign-off                           0 ns            +0.034 ns        +0.034 ns        +0.035 ns
+   power at the workload, typical corner                                 19.52 mW         19.53 mW         19.54 mW
+   static IR drop on ``VSS``                             3%              0.069%           0.069%           0.069%
+                                                                         (0.829 mV)       (0.829 mV)       (0.830 mV)
+   static IR drop on ``VDD``                             3%              0.057%           0.057%           0.057%
+                                                                         (0.682 mV)       (0.682 mV)       (0.683 mV)
+   equivalence to its own RTL                            proved          proved           proved           proved
+   standard cells after routing, filler cells aside                      42,927           43,011           43,011
+   standard-cell area after routing, filler cells aside                  653,696 um2      655,004 um2      655,004 um2
+   spare cells in use                                    0               0                0                11
+   distance to the nearest spare cell, worst             200 um          178.7 um         178.7 um         178.7 um
+   distance to the nearest spare cell, median                            90.4 um          90.5 um          90.5 um
+   nets routed again by the metal ECO                                    n/a              n/a              29 by the ECO,
+                                                                                                           32 by sign-off
+   layers changed against tone erasure                   Metal1 to 5,    n/a              n/a              Metal1 to 5,
+                                                         Via1 to 4                                         Via1 to 4
    ====================================================  ==============  ===============  ===============  ===============
+
+The flop counts leave out the unused spare flops. Equivalence was proved
+with ``scan_en`` and ``test_mode`` low, and the scan outputs were not
+compared. The power is that of the workload test at the typical corner,
+from activity simulated without cell delays, so it holds no glitch power.
 
 The clock insertion delays of the base revision are listed below, nominal
 and from a sharp edge at the clock pin, as in the timing models. The
 tone-erasure and metal revisions' delays differ from these by at most
-FIGURE ps and FIGURE ps, with FIGURE and FIGURE registers on ``core_clk``.
+1 ps and 3 ps, with 3,766 and 3,767 registers on ``core_clk``. Their skews
+differ by at most 1 ps, except that the metal revision's SRAM skew is up to
+5 ps smaller, and their ``core_clk`` pin capacitance is up to 0.0002 pF
+larger.
 
 .. table:: Clock insertion delay and skew, base revision, ns (run 013)
 
    ============  ================  ======  ======  ======  ======  ======  ===============
    Clock         Sinks             Corner  Min     Mean    Max     Skew    Pin capacitance
    ============  ================  ======  ======  ======  ======  ======  ===============
-   ``core_clk``  FIGURE registers  slow    FIGURE  FIGURE  FIGURE  FIGURE  FIGURE pF
-   ``core_clk``  FIGURE registers  typ     FIGURE  FIGURE  FIGURE  FIGURE  FIGURE pF
-   ``core_clk``  FIGURE registers  fast    FIGURE  FIGURE  FIGURE  FIGURE  FIGURE pF
-   ``core_clk``  8 SRAMs           slow    FIGURE  FIGURE  FIGURE  FIGURE
-   ``core_clk``  8 SRAMs           typ     FIGURE  FIGURE  FIGURE  FIGURE
-   ``core_clk``  8 SRAMs           fast    FIGURE  FIGURE  FIGURE  FIGURE
-   ``apb_clk``   FIGURE registers  slow    FIGURE  FIGURE  FIGURE  FIGURE  FIGURE pF
-   ``apb_clk``   FIGURE registers  typ     FIGURE  FIGURE  FIGURE  FIGURE  FIGURE pF
-   ``apb_clk``   FIGURE registers  fast    FIGURE  FIGURE  FIGURE  FIGURE  FIGURE pF
+   ``core_clk``  3,760 registers   slow    1.828   2.227   2.640   0.812   0.2056 pF
+   ``core_clk``  3,760 registers   typ     1.165   1.419   1.728   0.563   0.1893 pF
+   ``core_clk``  3,760 registers   fast    0.787   0.965   1.202   0.415   0.1733 pF
+   ``core_clk``  8 SRAMs           slow    1.536   1.672   1.818   0.282
+   ``core_clk``  8 SRAMs           typ     0.998   1.094   1.176   0.177
+   ``core_clk``  8 SRAMs           fast    0.700   0.767   0.821   0.122
+   ``apb_clk``   91 registers      slow    0.738   0.753   0.767   0.029   0.0685 pF
+   ``apb_clk``   91 registers      typ     0.471   0.482   0.490   0.020   0.0669 pF
+   ``apb_clk``   91 registers      fast    0.328   0.331   0.334   0.006   0.0656 pF
    ============  ================  ======  ======  ======  ======  ======  ===============
 
 The early and late arrivals at the registers that the standalone SDCs take
@@ -642,16 +656,16 @@ clock pin and its derates, so they exceed the means of the table above.
    ============  ============  ===============  ===============  ===============
    Clock         Revision      slow             typ              fast
    ============  ============  ===============  ===============  ===============
-   ``core_clk``  base          FIGURE / FIGURE  FIGURE / FIGURE  FIGURE / FIGURE
-   ``core_clk``  erasure       FIGURE / FIGURE  FIGURE / FIGURE  FIGURE / FIGURE
-   ``core_clk``  metal         FIGURE / FIGURE  FIGURE / FIGURE  FIGURE / FIGURE
-   ``apb_clk``   base          FIGURE / FIGURE  FIGURE / FIGURE  FIGURE / FIGURE
-   ``apb_clk``   erasure       FIGURE / FIGURE  FIGURE / FIGURE  FIGURE / FIGURE
-   ``apb_clk``   metal         FIGURE / FIGURE  FIGURE / FIGURE  FIGURE / FIGURE
+   ``core_clk``  base          2.414 / 2.668    1.503 / 1.661    0.999 / 1.104
+   ``core_clk``  erasure       2.414 / 2.669    1.503 / 1.661    0.999 / 1.104
+   ``core_clk``  metal         2.415 / 2.669    1.503 / 1.661    0.999 / 1.104
+   ``apb_clk``   base          0.865 / 0.956    0.547 / 0.604    0.364 / 0.402
+   ``apb_clk``   erasure       0.865 / 0.956    0.547 / 0.604    0.364 / 0.402
+   ``apb_clk``   metal         0.865 / 0.956    0.547 / 0.604    0.364 / 0.402
    ============  ============  ===============  ===============  ===============
 
 The worst slack of the ``core_clk`` path group is listed below for each mode,
-corner and revision.
+corner and revision. No endpoint fails in any revision, mode or corner.
 
 .. table:: Worst slack of core_clk on the flow's extraction, ns (run 013)
 
@@ -659,18 +673,18 @@ corner and revision.
    Mode    Corner  Setup, base  Setup,       Setup,       Hold, base   Hold,        Hold,
                                 erasure      metal                     erasure      metal
    ======  ======  ===========  ===========  ===========  ===========  ===========  ===========
-   func    slow    FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   func    typ     FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   func    fast    FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   shift   slow    FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   shift   typ     FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   shift   fast    FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
+   func    slow    +0.210       +0.210       +0.210       +0.055       +0.055       +0.059
+   func    typ     +2.260       +2.261       +2.128       +0.052       +0.052       +0.052
+   func    fast    +3.086       +3.086       +3.086       +0.034       +0.034       +0.035
+   shift   slow    +22.766      +22.766      +22.765      +0.055       +0.055       +0.059
+   shift   typ     +25.581      +25.581      +25.580      +0.052       +0.052       +0.052
+   shift   fast    +27.119      +27.119      +27.118      +0.034       +0.034       +0.035
    ======  ======  ===========  ===========  ===========  ===========  ===========  ===========
 
-The worst reset recovery and removal slack of the base revision over the
-corners are FIGURE ns and FIGURE ns. The worst slack at the ports in
-functional mode is listed below, setup at the slow corner and hold at the
-fast corner.
+The worst reset recovery and removal slack of the base revision over both
+modes and the three corners are +2.653 ns (functional, slow) and +0.047 ns
+(shift, fast). The worst slack at the ports in functional mode is listed
+below, setup at the slow corner and hold at the fast corner.
 
 .. table:: Port slack, functional mode, ns (run 013)
 
@@ -678,9 +692,13 @@ fast corner.
    Interface             Setup, base  Setup,       Setup,       Hold, base   Hold,        Hold,
                                       erasure      metal                     erasure      metal
    ====================  ===========  ===========  ===========  ===========  ===========  ===========
-   FFT and IFFT buses    FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   framer buses          FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   control port          FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
-   resets                FIGURE       FIGURE       FIGURE       no check     no check     no check
-   scan ports            FIGURE       FIGURE       FIGURE       FIGURE       FIGURE       FIGURE
+   FFT and IFFT buses    +0.606       +0.607       +0.374       +0.112       +0.112       +0.112
+   framer buses          +1.673       +1.673       +1.676       +0.078       +0.078       +0.079
+   control port          +7.476       +7.478       +7.440       +0.056       +0.056       +0.056
+   resets                +4.750       +4.750       +4.749       no check     no check     no check
+   scan ports            +2.463       +2.462       +2.462       +0.055       +0.055       +0.056
    ====================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The worst FFT port in every revision is ``fft_valid``. In the metal
+revision it also drives the stall flag's set gate, and its setup slack
+falls by 0.233 ns.

@@ -34,6 +34,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    011a  def2520  GDS, SIGNOFF FAIL        +0.026    0         +0.032  0 (GR)    0    641,590
    011   4ae4077  both revisions, PASS     +0.040    0         +0.035  0 (GR)    0    641,929
    012   71bc86d  sign-off trials, FAIL    +0.106    0         +0.026  0 (GR)    0    657,630
+   013   a5416af  three revisions, PASS    +0.210    0         +0.034  0 (GR)    0    653,696
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -63,6 +64,12 @@ Run 012 (record ``012_spare_cells.rst``) is the first base revision with
 spare cells, built in the work folder from commit ``71bc86d`` with the
 changes that its record lists. Its timing and area are the sign-off
 command's, whose clock and record checks failed.
+
+Run 013 (record ``013_release.rst``) built the three revisions of release
+1.1 in one clone, started from ``edfa200`` and finished with the script
+fixes of ``a5416af``, as its record describes; its timing is the sign-off
+command's for the base revision (tone erasure and metal: +0.210 ns setup,
++0.034 and +0.035 ns hold).
 
 ``runs/signoff.csv`` holds the main figures of both revisions from run 011,
 written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);

@@ -10,108 +10,146 @@ codes framer bits with a 16-state 4D Wei trellis code onto QAM tones of 1 to
 12 bits for the IFFT, and decodes FFT tones through a complex FEQ, a
 branch-metric unit, a 16-state ACS array, traceback over four survivor banks
 and a re-slicer back to framer bits. An APB3 port on its own clock reaches
-the registers and all eight SRAM macros. The design is about 32,700 logic
-cells at `METRIC_WIDTH` = 9.
+the registers and all eight SRAM macros. The design is about 32,800 logic
+cells at `METRIC_WIDTH` = 9, and its layout carries 48 islands of spare
+cells for changes in metal.
 
-![Final layout of the base revision, run 011](runs/images/011_layout_small.png)
+Three revisions are built, each on the last one's final database: the base
+revision (frozen RTL, `ID` 0x5443_4D01), the tone-erasure revision (an RTL
+patch and a netlist ECO, `ID` 0x5443_4D02) and the metal revision (the stall
+flag `STATUS.RX_STALLED` from spare cells, wires and vias only, `ID`
+0x5443_4D03).
 
-## Release 1.0
+![Final layout of the base revision, run 013](runs/images/013_layout_small.png)
 
-Release 1.0 is the commit tagged `v1.0`: commit `4ae4077` with the record of
-run 011 (`runs/signoff.csv`), its run records and documents added, and no
-other change. Both revisions are **signed off**. One `make signoff` from a
-fresh clone of `4ae4077` into an empty build folder, with no stamp set by
-hand (run 011, `runs/011_release.rst`), built the base revision to GDS and,
-on its final database, the tone-erasure revision, with the hand-off views of
-both, and ended:
+## Releases
+
+Each release is named by the commit of its build inputs, from which one
+`make signoff` rebuilds it, and by the commit that adds its record
+(`runs/signoff.csv`), run records and documents. Tags, where a clone has
+them, are not needed.
+
+| Release | Revisions | Build inputs | Record | Run of record | State |
+|---|---|---|---|---|---|
+| 1.0 | base, tone erasure | `4ae4077` | `3bcd61c` | 011 | both signed off |
+| 1.1 | base, tone erasure, metal | `a5416af` | RECORD_COMMIT | 013 | all three signed off |
+
+A release is rebuilt from a fresh clone into an empty build folder:
+
+```
+git checkout <record commit>
+make signoff NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
+```
+
+Release 1.0 builds the same way from `3bcd61c` (its `make signoff` takes
+`SIGNOFF_JOBS=8` and runs its two sign-offs one after the other), and its
+figures are in `runs/011_release.rst`.
+
+## Release 1.1
+
+Release 1.1 signs off all three revisions. Run 013 (`runs/013_release.rst`)
+built them with one `make signoff` from a fresh clone into an empty build
+folder, with no stamp set by hand: the base revision to GDS, the
+tone-erasure revision on its final database, the metal revision on that
+one, the hand-off views of each, the three sign-off runs side by side and
+every project check. The three sign-off runs ended:
 
 ```
 SIGNOFF PASS crediton_tcm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 SIGNOFF PASS crediton_tcm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-18 passed, 0 failed
+SIGNOFF PASS crediton_tcm_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 ```
 
-The 18 steps are the two sign-off runs, the revision's build and cell
-count, and every project check on both revisions (floorplan, free sinks,
-SRAM inputs, clock tree, SRAM hold, TopMetal2 and its cases, scan shift,
-four-state reset). `signoff run --release` then passed on both
-configurations in that clone, with the record that `v1.0` adds, every check
-run and the figures compared with the record:
+The run did not go through unbroken, and its record says so. It started
+from commit `edfa200`; the first hand-off view session stopped on the spare
+cells' open outputs, which the view script took for drivers without
+parasitics. The run was stopped, the one-script fix pulled into the clone
+and `make signoff` started again there; the base revision's flow stages
+were taken as built, since their stamps follow the content of their
+inputs, which the fix did not touch. That run ended "29 passed, 3 failed":
+the metal revision's views, clock-tree check and SRAM hold check stopped on
+a tie cell that the metal edit leaves without a load. With those two
+scripts fixed (`447d2a8`, `a5416af`), `make metal-build
+metal-check-clock-tree metal-check-sram-hold` in the same clone passed. The
+sign-off runs, the flow and the other 29 steps were not run again.
+`signoff run --release` on the three configurations, with the record that
+release 1.1 commits, is reported in the run record.
 
-```
-SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
-```
+The figures below are the sign-off command's, from run 013, on its own
+extraction with 5% OCV.
 
-The `lock` check was not applicable in that clone; `signoff lock` passes on
-this repository. The figures below are the sign-off command's, from run
-011, on its own extraction with 5% OCV.
-
-| Target | Specification | Base revision | Tone-erasure revision | Verdict |
+| Target | Specification | Base revision | Tone-erasure revision | Metal revision |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks passed | PASS, 29 checks passed | pass |
-| Testbench, 12 runs, RTL and both netlists | pass | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16 (erasure test), gatesim 24 of 24 | pass |
-| Symbol cadence | at most 587 cycles | 512 | 512 | pass |
-| Receive latency | at most 260 cycles | 201 | 201 | pass |
-| Coverage | 90% of lines and branches | 100% / 100% | 100% / 100% | pass |
-| Mutants | the command's bars | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control | pass |
-| Equivalence | final netlist equals its RTL | `equiv` and `rtl` pass | `equiv` and `rtl` pass (patched RTL) | pass |
-| Setup, func, slow / typ / fast | slack at least 0 | +0.040 / +2.021 / +2.796 ns | +0.045 / +2.020 / +2.796 ns | pass |
-| Setup, shift, slow / typ / fast | slack at least 0 | +4.205 / +5.970 / +6.971 ns | +4.204 / +5.970 / +6.972 ns | pass |
-| Hold, func, slow / typ / fast | slack at least 0 | +0.154 / +0.087 / +0.035 ns | +0.154 / +0.087 / +0.036 ns | pass |
-| Hold, shift, slow / typ / fast | slack at least 0 | +0.167 / +0.102 / +0.035 ns | +0.170 / +0.102 / +0.036 ns | pass |
-| Recovery and removal | slack at least 0 | recovery +2.155, removal +0.319 ns (worst) | recovery +2.168, removal +0.319 ns (worst) | pass |
-| Clock slew, typical corner | 150 ps | 127.6 ps | 127.6 ps | pass |
-| Clock latency and skew, slow | reported | 2.596 and 1.092 ns | 2.598 and 1.091 ns | reported |
-| Port register skew | the command's bounds | 0.751 ns, within bounds | 0.749 ns, within bounds | pass |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | pass |
-| Router markers, DRC | 0 | 0 markers; DRC 0 | 0 markers; DRC 0 | pass |
-| LVS | clean | clean | clean | pass |
-| Antennas | clean | clean | clean | pass |
-| Static IR drop, VDD / VSS | at most 3% | 0.047% (0.566 mV) / 0.051% (0.617 mV) | 0.047% (0.567 mV) / 0.051% (0.617 mV) | pass |
-| Power at the workload, typical | reported | 18.60 mW (clock 7.44, macros 3.90) | 18.61 mW (clock 7.44, macros 3.90) | reported |
-| Outline | at most 2,070,000 um2, 1.25:1 at 52% | 2,064,751 um2, 1606.56 x 1285.20 um, 52.07% at the floorplan | same (frozen) | pass |
-| Size | about 32,000 cells | 32,830 logic cells; 42,413 placed cells, 641,929 um2 (61.3%) | 32,921 logic cells; 42,498 placed cells, 643,265 um2 | pass |
-| ECO cells added or moved | at most 300 | n/a | 85 added, 0 moved, 0 resized, 0 removed | pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| Testbench, 12 runs, RTL and both netlists | pass | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16 (erasure test), gatesim 24 of 24 | bench 16 of 16 (erasure and stall-flag tests), gatesim 24 of 24 |
+| Symbol cadence; receive latency | at most 587; at most 260 cycles | 512; 201 | 512; 201 | 512; 201 |
+| Coverage | 90% of lines and branches | 100% / 100% | 100% / 100% | 100% / 100% |
+| Mutants | the command's bars | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control |
+| Equivalence | final netlist equals its RTL | `equiv` and `rtl` pass, 3,851 registers | `equiv` and `rtl` pass (patched RTL), 3,857 registers | `equiv` and `rtl` pass (patched RTL), 3,858 registers |
+| Setup, func, slow / typ / fast | slack at least 0 | +0.210 / +2.260 / +3.086 ns | +0.210 / +2.261 / +3.086 ns | +0.210 / +2.128 / +3.086 ns |
+| Setup, shift, slow / typ / fast | slack at least 0 | +4.254 / +6.004 / +6.974 ns | +4.253 / +6.004 / +6.974 ns | +4.253 / +6.004 / +6.973 ns |
+| Hold, func and shift, slow / typ / fast | slack at least 0 | +0.055 / +0.052 / +0.034 ns | +0.055 / +0.052 / +0.034 ns | +0.059 / +0.052 / +0.035 ns |
+| Setup and hold TNS | 0 | 0 in every mode and corner | 0 | 0 |
+| Recovery and removal, worst | slack at least 0 | +2.653 and +0.047 ns | +2.654 and +0.047 ns | +2.652 and +0.047 ns |
+| Clock slew, typical corner | 150 ps | 99.7 ps | 99.9 ps | 99.9 ps |
+| Clock latency and skew, slow | reported | 2.541 and 0.812 ns | 2.542 and 0.812 ns | 2.542 and 0.811 ns |
+| Port register skew | the command's bounds | 0.410 ns | 0.410 ns | 0.408 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over |
+| Router markers, DRC | 0 | 0; DRC 0 | 0; DRC 0 | 0; DRC 0 |
+| LVS, antennas | clean | clean, clean | clean, clean | clean, clean |
+| Static IR drop, VDD / VSS | at most 3% | 0.057% (0.682 mV) / 0.069% (0.829 mV) | 0.057% (0.682 mV) / 0.069% (0.829 mV) | 0.057% (0.683 mV) / 0.069% (0.830 mV) |
+| Power at the workload, typical | reported | 19.52 mW (clock 8.38, macros 3.90) | 19.53 mW | 19.54 mW |
+| Outline | at most 2,070,000 um2, 1.25:1 at 52% | 2,064,751 um2, 1606.56 x 1285.20 um, 52.07% at the floorplan | same (frozen) | same (frozen) |
+| Size | about 32,000 cells | 32,830 logic cells; 42,927 placed cells (672 spare), 653,696 um2 | 32,921 logic cells; 43,011 placed cells, 655,004 um2 | 43,011 placed cells, 655,004 um2 (frozen) |
+| Spare cells | within 200 um of every cell | 48 islands, 672 cells (576 logic, 96 diodes); worst 178.7 um; 0 used | 0 used | 11 used (9 logic, 2 diodes) |
+| Cells changed against the revision before | tone erasure at most 300; metal 0 | n/a | 84 added, 0 moved, resized or removed | 0 added, removed, moved or resized; fill unchanged |
+| Layers changed against the revision before | metal: Metal1 to Metal5 and vias only | n/a | n/a | Metal1 to Metal5, Via1 to Via4; base layers and TopMetal1/2 unchanged |
 
 RTL freeze: the RTL of commit `68f918d` is frozen (files under `rtl/`,
-unchanged since). The tone-erasure revision is a patch on it (`eco/`),
-applied to a copy under `build/eco/`, and its layout is a scripted ECO on
-the base revision's final database (`flow/eco_erasure.tcl`).
+unchanged since). The later revisions are patches on it (`eco/`), applied to
+copies under `build/eco/` and `build/metal/`; their layouts are scripted
+ECOs (`flow/eco_erasure.tcl`, `flow/eco_metal.tcl`).
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table
-(`doc/`); the bit-exact model and vectors; the RTL of every unit; the
-testbench, coverage and mutants; constraints for `func` and `shift`; the
-flow from synthesis through global route, detailed route and the ECO stage
-to GDS, with the hand-off views; the tone-erasure ECO with its views; and
-`make signoff` for both revisions. Every finding of the review of run 008
-(C1 to C6) has a fix and a run that shows it. `signoff/pending` is empty.
+Closed: the specification, interface, integration notes and review tables
+(`doc/`); the model and vectors; the RTL, testbench, coverage and mutants of
+every revision; constraints for `func` and `shift`; the flow from synthesis
+to GDS with spare cells, the hand-off views, the tone-erasure ECO and the
+metal-only ECO with its changed-mask list; `make signoff` for the three
+revisions. The findings of the review of release 1.0 (D1 to D5,
+Crediton-TCM Design Review, section 4) each have a fix and a run.
+`signoff/pending` is empty.
 
 Open: none of the specification's targets. Weaknesses found, and what is
 not done:
 
-- Setup at the slow corner is met by +0.040 ns (base) and +0.045 ns
-  (tone erasure), thin on an 8.51 ns clock. The flow's global-route timing
-  does not model the sign-off's slow-corner capacitance, so detailed
-  routing ends at -0.244 ns on the flow's corner parasitics and the ECO
-  stage (four rounds, 995 s) closes it.
-- The clock tree builder does not see the macros. The ECO mends what it
-  leaves: buffers beside 61 slow clock pins and a clock gate's clock pin
-  behind `u_feq`, and delay cells in front of two SRAM clock pins whose
-  lead over their neighbours grew past 0.60 ns after the tap was chosen.
-  The fanout trees that repair builds at placement do not see them either;
-  the ECO resized 19 of their buffers that drove wires round a macro.
+- Run 013 is one clone but not one unbroken `make signoff`: two scripts
+  failed on the spare cells and the metal revision's tie cell after the
+  flow had passed them, and were fixed and rerun in the same clone
+  (section "Release 1.1" above). A second unbroken run from the record
+  commit has not been made.
+- The metal revision's stall flag (a spare flop) and the gates of its set
+  and hold logic are on no scan chain: they are tested in functional mode
+  only, and the two read gates only through the acknowledge register. The
+  spare flops are off the chains by design.
+- The spare islands cover the core at 180 um by sample points, so the worst
+  cell lies at 178.7 um from its nearest spare; 13 of the 48 islands sit in
+  a channel or in front of a macro pin edge, where no other site reaches.
+- The clock-tree builder still does not see the macros. Clock gates are
+  cloned for sinks that a macro separates (39 on run 013's placement), and
+  the ECO moves clock pins that stay over 0.9 ns late, which it did not
+  need to in run 013.
+- The ECO stage's run time is about that of run 011 (1,018 s against 995 s),
+  though it changed far fewer cells (84 against 203).
 - The flow's slow and fast SPEF files scale the capacitance of one
-  extraction by 1.12 and 0.88, the factors that the sign-off tool's own SPEF
-  headers showed; resistance is not scaled.
+  extraction by 1.12 and 0.88, the factors that the sign-off tool's own
+  SPEF headers showed; resistance is not scaled.
 - A second mutant draw (`--seed 2`) caught 23 of 30, the survivors in base
   logic (run 009); the sign-off's own draw passes its bars.
-- The tone-erasure edit (`flow/eco_erasure.tcl`) reads the structure of the
-  base netlist round the coset-distance registers; on a base whose repair
-  buffers them in a way it does not know it stops with an error, as it did
-  in run 011's first attempt.
+- The tone-erasure and metal edits read the structure of the base netlist
+  round the registers that they change, and stop with an error on a
+  structure that they do not know.
 
 ## Tools
 
@@ -129,14 +167,17 @@ the model.
 | `make ci` | the test command: model self-test and vectors, `signoff run --only lock,design,bench,coverage,mutants`, `make ci-flow`, and the scan-shift and reset simulations of the placed netlist |
 | `make synth`, `floorplan`, `grid`, `place`, `cts`, `groute`, `droute`, `eco`, `final` | flow stages into `build/flow/<stage>/`, rerun when an input's content changes |
 | `make final FINAL_FROM=droute` | the final views from the routed database, without the ECO stage |
-| `make signoff` | both revisions: the flow to GDS, the hand-off views (`make views`), `signoff run` on `signoff/crediton_tcm.toml` and every check of the project's own; then the tone-erasure ECO on that layout, its views (`make eco-views`), `signoff run` on `signoff/crediton_tcm_eco.toml`, its cell count and its own checks; fails where one step fails |
+| `make signoff` | the three revisions: the flow to GDS and the base revision's views, the tone-erasure ECO and its views, the metal ECO with its views and changed-mask list; then the three `signoff run`s side by side (`SIGNOFF_JOBS` each) while every check of the project's own runs; fails where one step fails |
 | `make ci-flow` | flow through placement, then the floorplan, flow and SRAM-input checks and `signoff run --early` |
 | `make check-clock-tree`, `check-sram-hold`, `check-tm2`, `check-scan`, `check-xprop`, `check-views-sdc` | the project's own checks of the final layout, netlist and views (`checks/README.rst`) |
 | `make eco-rtl`, `eco-tb`, `eco-synth` | the tone-erasure revision's RTL and testbench, patched into `build/eco/`, and its synthesis |
 | `make eco-layout`, `eco-count`, `eco-signoff` | the tone-erasure ECO on the base revision's final database (`BASE_DB`), its cell count against the base, and its sign-off (`signoff/crediton_tcm_eco.toml`) |
 | `make eco-build`, `eco-views` | the revision's synthesis, layout (rerun when its scripts or the base's final stage change) and hand-off views in `build/eco/views/` |
-| `make eco-check-clock-tree`, `eco-check-sram-hold`, `eco-check-tm2`, `eco-check-scan`, `eco-check-xprop` | the project's own checks of the revision's layout and netlist |
-| `make congestion-map` | global-route congestion map of the survivor column |
+| `make eco-check-clock-tree`, `eco-check-sram-hold`, `eco-check-tm2`, `eco-check-scan`, `eco-check-xprop`, `eco-check-spare-cells` | the project's own checks of the revision's layout and netlist |
+| `make metal-rtl`, `metal-tb`, `metal-synth`, `metal-layout`, `metal-build`, `metal-signoff` | the metal revision's RTL and testbench (`build/metal/`), synthesis, metal-only layout on the tone-erasure revision's final database (`ECO_DB`), views and sign-off (`signoff/crediton_tcm_metal.toml`) |
+| `make metal-count`, `metal-masks`, `metal-check-*` | cells and fill changed against the tone-erasure revision (none may), the changed-mask list, and the project's checks of the metal revision |
+| `make check-spare-cells`, `changed-masks` | the spare islands and each cell's distance to them; the layers that differ between two GDS files (`checks/README.rst`) |
+| `make congestion-map` | global-route congestion map of the survivor column, or of `MAP_REGION`, with the spare islands |
 | `tb/run.sh` | builds the testbench once and runs every run of `design.json` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the vectors |
 
@@ -152,8 +193,9 @@ the model.
 | `model/` | reference model, vector generator, decoding-loss study |
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC per mode, pin-order file |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, the flow checks, the congestion map and the tone-erasure ECO |
-| `eco/` | the tone-erasure revision's RTL and testbench patches and their make targets |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the flow checks, the congestion map and the two ECOs |
+| `eco/` | the later revisions' RTL and testbench patches and their make targets |
+| `views/` | the metal revision's changed-mask list, generated by `checks/changed_masks.py` |
 | `checks/` | the project's own checks of the final netlist and layout |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
