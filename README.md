@@ -32,7 +32,7 @@ them, are not needed.
 | Release | Revisions | Build inputs | Record | Run of record | State |
 |---|---|---|---|---|---|
 | 1.0 | base, tone erasure | `4ae4077` | `3bcd61c` | 011 | both signed off |
-| 1.1 | base, tone erasure, metal | `a5416af` | RECORD_COMMIT | 013 | all three signed off |
+| 1.1 | base, tone erasure, metal | `a5416af` | `7e38b15` | 013 | all three signed off |
 
 A release is rebuilt from a fresh clone into an empty build folder:
 
