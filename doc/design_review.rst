@@ -269,7 +269,8 @@ that shows it.
        diodes for the new routes of a metal-only change, and their tie
        cells. ``check-spare-cells`` measures the distance from every logic
        cell to its nearest spare cell and counts the spares in use.
-     - Run 013: 48 islands of 14 cells (576 logic spares and 96 diodes);
+     - Run 013: 48 islands of 14 cells (432 gates and flops, 144 tie
+       cells and 96 antenna diodes);
        every logic cell within 178.7 um of a spare; none used in the base
        and tone-erasure revisions, 11 in the metal revision; no entry in
        the sign-off configuration needed.

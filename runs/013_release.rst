@@ -53,8 +53,8 @@ island, and the metal edit's diode repair.
 2 Base revision
 ===============
 
-The base revision carries 48 islands of 14 spare cells, 672 in all (576
-logic cells and 96 antenna diodes), none used. The project's check read::
+The base revision carries 48 islands of 14 spare cells, 672 in all (432
+gates and flops, 144 tie cells and 96 antenna diodes), none used. The project's check read::
 
     spare-cells: 672 spare cells in 48 islands, 41960 logic cells
     spare-cells: distance to the nearest spare: median 90.4 um, 90% 145.2 um, 99% 166.8 um
@@ -169,9 +169,17 @@ The table gives the run time of each stage at 8 threads.
 
 The three sign-off runs ran side by side at 4 jobs each.
 
-6 Not checked
-=============
+6 Release runs
+==============
 
-The release runs (``signoff run --release``) are reported in the README and
-the closing figures of this record once they end. No second unbroken
-``make signoff`` was made from the record commit.
+``signoff run --release`` was then run on the three configurations in the
+same clone, side by side at 4 jobs each, with the record that the sign-off
+runs had written::
+
+    SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ``lock`` check is not applicable in a clone, and ``signoff lock`` passes
+on the repository. No second unbroken ``make signoff`` was made from the
+record commit.

@@ -72,8 +72,18 @@ a tie cell that the metal edit leaves without a load. With those two
 scripts fixed (`447d2a8`, `a5416af`), `make metal-build
 metal-check-clock-tree metal-check-sram-hold` in the same clone passed. The
 sign-off runs, the flow and the other 29 steps were not run again.
-`signoff run --release` on the three configurations, with the record that
-release 1.1 commits, is reported in the run record.
+`signoff run --release` then passed on the three configurations in that
+clone, with the record that release 1.1 commits, every check run and the
+figures compared with the record:
+
+```
+SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+```
+
+The `lock` check was not applicable in that clone; `signoff lock` passes on
+this repository.
 
 The figures below are the sign-off command's, from run 013, on its own
 extraction with 5% OCV.
@@ -101,7 +111,7 @@ extraction with 5% OCV.
 | Power at the workload, typical | reported | 19.52 mW (clock 8.38, macros 3.90) | 19.53 mW | 19.54 mW |
 | Outline | at most 2,070,000 um2, 1.25:1 at 52% | 2,064,751 um2, 1606.56 x 1285.20 um, 52.07% at the floorplan | same (frozen) | same (frozen) |
 | Size | about 32,000 cells | 32,830 logic cells; 42,927 placed cells (672 spare), 653,696 um2 | 32,921 logic cells; 43,011 placed cells, 655,004 um2 | 43,011 placed cells, 655,004 um2 (frozen) |
-| Spare cells | within 200 um of every cell | 48 islands, 672 cells (576 logic, 96 diodes); worst 178.7 um; 0 used | 0 used | 11 used (9 logic, 2 diodes) |
+| Spare cells | within 200 um of every cell | 48 islands, 672 cells (432 gates and flops, 144 ties, 96 diodes); worst 178.7 um; 0 used | 0 used | 11 used (9 logic, 2 diodes) |
 | Cells changed against the revision before | tone erasure at most 300; metal 0 | n/a | 84 added, 0 moved, resized or removed | 0 added, removed, moved or resized; fill unchanged |
 | Layers changed against the revision before | metal: Metal1 to Metal5 and vias only | n/a | n/a | Metal1 to Metal5, Via1 to Via4; base layers and TopMetal1/2 unchanged |
 
