@@ -276,7 +276,7 @@ SIGNOFF_CHECKS := check-floorplan check-free-sinks check-sram-inputs check-clock
                   eco-count eco-check-clock-tree eco-check-sram-hold eco-check-tm2 eco-check-scan \
                   eco-check-xprop eco-check-spare-cells \
                   metal-count metal-check-clock-tree metal-check-sram-hold metal-check-tm2 metal-check-scan \
-                  metal-check-xprop metal-check-spare-cells
+                  metal-check-xprop metal-check-spare-cells metal-check-frozen
 
 .PHONY: signoff signoff-run
 

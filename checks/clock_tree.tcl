@@ -180,6 +180,70 @@ foreach pin $sram_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree plan targets
+# ----------------------------------------------------------------------------
+# The targets of the clock tree plan (Specification, section 11.2) are
+# printed with their figures and do not fail the check. The typical corner
+# is not loaded here: it lies between the two corners, so a slow-corner slew
+# within the limit meets it, and the sign-off's clock_slew_ps is its figure.
+# A clock net runs round a macro where the straight line from its driver to
+# one of its loads crosses the macro.
+set macro_boxes [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+proc crosses_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    for {set step 1} {$step < 32} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / 32.0}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / 32.0}]
+        foreach box $macro_boxes {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+        }
+    }
+    return 0
+}
+set over_macro {}
+set round_macro {}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {![llength [get_property $pin clocks]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro_box $macro_boxes {
+        if {[$box xMax] > [$macro_box xMin] && [$box xMin] < [$macro_box xMax] &&
+            [$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
+            lappend over_macro [$inst getName]
+        }
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x0 y0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [[$iterm getInst] getLocation] x1 y1
+        if {[crosses_macro $x0 $y0 $x1 $y1]} {
+            lappend round_macro "[$net getName] to [[$iterm getInst] getName]"
+            break
+        }
+    }
+}
+set values $sinks(core_clk,slow,registers)
+set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+set latency [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set slow_slew 0.0
+foreach pin $clock_sink_pins { set slow_slew [tcl::mathfunc::max $slow_slew [get_property $pin slew_max]] }
+proc target_line {name figure limit unit} {
+    puts [format "%-44s %8.3f %8.3f %-3s %s" $name $figure $limit $unit [expr {$figure <= $limit ? "met" : "missed"}]]
+}
+puts "\nclock tree plan targets, slow corner"
+puts [format "%-44s %8s %8s" target figure limit]
+target_line "core_clk register skew" $skew 0.40 ns
+target_line "core_clk latency, mean register arrival" $latency 2.2 ns
+target_line "clock pin slew, slow (typical within it)" $slow_slew $slew_limit ns
+target_line "clock cells over a macro" [llength $over_macro] 0 ""
+foreach line [lrange $over_macro 0 9] { puts "  $line" }
+target_line "clock nets round a macro to a load" [llength $round_macro] 0 ""
+foreach line [lrange $round_macro 0 9] { puts "  $line" }
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 puts ""

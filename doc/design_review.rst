@@ -322,3 +322,195 @@ that shows it.
        release's build inputs and of its record. Tags may be added, and
        nothing depends on them.
      - The README's table of releases.
+
+5 Findings of the release 1.1 review
+====================================
+
+Release 1.1 was reviewed from its run records, scripts, configurations and
+layout picture; no flow was run for the review. Four findings were raised.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Release 1.1 is not the result of one unbroken ``make signoff``. Run
+       013 stopped in the base revision's views on the spare cells' open
+       outputs, was restarted in the same clone with the fix, and then
+       failed three metal-revision steps on the ID tie cell's loadless net.
+       Those steps were rerun alone after their fixes. Scripts that had
+       never run on a layout with spare cells met one first in the release
+       run.
+     - Before a release run, every step of ``make signoff`` runs once on
+       the layouts of the job's last trial. The release's record comes
+       from one unbroken run in a fresh clone of its build-input commit.
+     - Run 014 is the trial of release 1.2 and runs every step of ``make
+       signoff`` in the development build; release 1.2's record comes from
+       a later unbroken run.
+   * - E2
+     - high
+     - The clock network is 8.38 of the 19.52 mW (43%) and grew by 1.43 mW
+       since run 008 through repairs, with 0.812 ns of skew and 2.541 ns of
+       latency at the slow corner and no plan for its structure beyond the
+       builder's settings, cloning and ECO rules.
+     - A clock and power plan (Specification, sections 11.2 and 12.2),
+       derived from release 1.1's power by group, reviewed before any run
+       (section 6 below), and built in the clock-tree stage.
+     - Run 014.
+   * - E3
+     - medium
+     - The ECO stage runs rounds that change nothing. In run 013 rounds 3
+       and 4 (both ``func``) changed no cell, each with its own timing,
+       within 1,018 s for 84 cells.
+     - A round is skipped when its mode has already found nothing to repair
+       on the same database (``eco_rounds.sh``), and each round's time is
+       printed.
+     - Run 014's ECO stage log and stage time against run 013's 1,018 s.
+   * - E4
+     - medium
+     - The metal revision's frozen table excepted ``spare_*_0``, the flop of
+       every one of the 48 islands, from the clock-tree comparison, where
+       the edit joins one flop to the tree. A second spare flop joined by
+       mistake would pass.
+     - The exception names the flop that the edit uses (``spare_23_0``).
+       ``make metal-check-frozen`` (``checks/frozen_except.py``) compares
+       the list with the edit's cell report and fails on a pattern, a
+       missing flop or an extra name, so the configuration must follow the
+       edit whenever the base's islands change.
+     - Seen to fail on ``spare_*_0`` and on ``spare_22_0`` against run
+       013's edit report, and to pass on ``spare_23_0`` (checks/README.rst,
+       section 11); a step of ``make signoff`` from run 014 on.
+
+6 Findings of the clock and power plan review
+=============================================
+
+The clock and power plan of release 1.2 (Specification, sections 11.2 and
+12.2) was reviewed before any run of it, from the requirements and the plan
+alone, by working the macros' sinks, split gated groups, SRAM input hold at
+the fast corner, port skew, scan shift and the power arithmetic through it.
+Fourteen findings were raised. The outline, macro places, fast-corner SRAM
+input hold with an advance built from buffers, buffer slews, read-path setup
+and the grid were worked and passed.
+
+.. list-table:: Clock and power plan findings
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - The power is that of a workload whose macros are enabled in 5 to 12%
+       of cycles; at the architecture's access rate in sustained traffic the
+       kit's access energies give about 28 mW for the macros alone.
+     - None in the reading, which the specification's limits fix (the whole
+       workload run, no window). Section 12.2 says that the figure includes
+       the workload's idle cycles and that traffic power is higher and not
+       computed.
+     - Section 12.2; open for integration (README).
+   * - F2
+     - high
+     - The trial of the plan's settings misses its own skew (0.53 against
+       0.40 ns) and latency (2.48 against 2.2 ns) targets before routing,
+       and names no step that closes them.
+     - Section 11.2 gives the cause (spread between gated trees, a latency
+       floor in the path to the north strip) and the three builder settings
+       tried; a target that they miss stands in ``signoff/pending``.
+     - Run 014 record and ``signoff/pending``.
+   * - F3
+     - medium
+     - With the clock at 6.7 mW and nothing else saved, the total is
+       19.52 - 1.68 = 17.84 mW, over 17.6.
+     - Section 11.2 states that the clock network must reach 6.46 mW for the
+       total unless the data path gives more.
+     - Run 014's power figures.
+   * - F4
+     - medium
+     - The advance bound was not defined against a flop; a bank whose flops
+       spread by 0.53 ns sees up to 0.93 ns of advance on its latest flop.
+     - The bound is on the earliest flop, as the check measures it; later
+       flops cost the SRAM input setup paths, which the sign-off times.
+     - Section 11.2; sign-off setup in run 014.
+   * - F5
+     - medium
+     - With 5% OCV the minimum advance of 0.05 ns can become negative.
+     - The advance is a placement target; the sign-off times the SRAM paths
+       with OCV (section 11.2).
+     - Sign-off slack in run 014.
+   * - F6
+     - medium
+     - A tap fed round the survivor column would need about 1,100 um of
+       wire, with slow slew over 0.4 ns and fast-corner hold on ``A_ADDR``
+       failing.
+     - The tap search starts within 200 um of wire round the macros and
+       doubles only where no nearer net leads; the clock-tree check holds
+       every SRAM clock pin within 150 ps and the SRAM hold check times
+       every SRAM input at both corners.
+     - ``make check-clock-tree`` and ``check-sram-hold`` in run 014.
+   * - F7
+     - medium
+     - Clock slew was planned at the typical corner only; a gate driving 7
+       flops can reach 0.20 ns at the slow corner.
+     - The target is 150 ps at the slow corner, printed by the clock-tree
+       check, which fails a pin over it at the fast corner.
+     - ``make check-clock-tree`` in run 014.
+   * - F8
+     - medium
+     - Chains of near sinks link a gate's group round the east end of
+       ``u_feq`` or round the survivor column, so a gated net can still run
+       round a macro.
+     - A group is split again where the straight line from a sink to the
+       group's central sink crosses a macro (``cts.tcl``). The clock-tree
+       check counts clock nets whose line from driver to a load crosses a
+       macro.
+     - Clone count and the check's count in run 014.
+   * - F9
+     - medium
+     - Scan links from an ungated flop into a gated one fail hold at both
+       corners with the trial's skew, and were repaired only on the routed
+       layout.
+     - Hold is repaired in both modes after the tree, and again in the base
+       flow's ECO shift round.
+     - Run 014's clock-tree stage and ECO rounds.
+   * - F10
+     - medium
+     - The plan said the six tone-erasure flops join three leaves with one
+       free sink each.
+     - Each flop joins a different leaf; the free-sink check counts them on
+       the base layout.
+     - ``make check-free-sinks`` in run 014.
+   * - F11
+     - medium
+     - No target or rule held the port registers near the mean arrival.
+     - Section 11.2 names the sign-off's window of 500 ps about the mean at
+       every corner.
+     - Sign-off ``clocks`` check in run 014.
+   * - F12
+     - low
+     - The power table's rows did not add to its totals after rounding.
+     - The table gives the tool's figures to 0.001 mW.
+     - Section 12.2.
+   * - F13
+     - low
+     - The SRAM-enable reason understated the idle energy (2.59 units on the
+       64-word macro with ``A_WEN`` high).
+     - Section 12.2 gives the kit's idle energies and an estimate of about
+       0.3 mW of idle energy from the workload's enable duties; gating both
+       enables with ``A_MEN`` is kept for a release that needs it.
+     - Section 12.2; open (README).
+   * - F14
+     - low
+     - The plan put clock leaves in the 6 um pin-edge gaps, where there are
+       no rows, and reserved no area for delay cells.
+     - Leaves sit in the first rows past the gap. No area is reserved; the
+       delay cells of release 1.1 (923) were placed without it.
+     - Placement and hold repair in run 014.

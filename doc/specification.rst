@@ -760,6 +760,9 @@ Crediton-TCM Interface, section 4.
 11 Clocking
 ===========
 
+11.1 Clocks and gates
+---------------------
+
 ``core_clk`` and ``apb_clk`` each have their own tree, entered on the west
 edge. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) cut the clock to
 register groups loaded only on a valid, among them the FEQ and BMU pipeline
@@ -778,8 +781,117 @@ along every pin edge.
 The tone-erasure revision adds six flops to the BMU stages, so the base tree
 leaves a free sink on the gated leaves of those stages near the tone channel.
 
+11.2 Clock tree plan
+--------------------
+
+This plan sets the ``core_clk`` tree of release 1.2. It is derived from the
+power of release 1.1 by group (section 12.2) and from the floorplan
+(section 10). Release 1.1's tree was the builder's H-tree with ``sg13g2_buf_16``
+at every trunk branch, ``sg13g2_buf_8`` at every leaf and a repeater every
+100 um, and it grew through repairs: SRAM tap buffers, 39 cloned gates,
+fanout splits and clock-pin buffers in the ECO stage. It had 1,344 buffers
+in 17 levels for 3,768 sinks, and 768 of them were ``sg13g2_buf_16``.
+
+Regions. The floorplan gives the tree five regions, joined by the central
+band between the survivor column (top edge y = 499 um) and the macro row of
+``u_feq`` and ``u_txmap`` (bottom edge y = 813 um), which holds no macro:
+
+.. table:: Clock regions
+   :widths: 22 40 38
+
+   ===================  =======================================  ==============================
+   Region               Place                                    Reached from the band
+   ===================  =======================================  ==============================
+   central band         x 12 to 1595, y 499 to 813              the trunk runs along it
+   north strip          y 1004 to 1273, the full width           through the gap between
+                                                                 ``u_feq`` and ``u_txmap``
+                                                                 (x 796 to 1178)
+   tone channel, west   around ``u_delay`` and ``u_rxmap``,      south, west of the survivor
+                        x 12 to 770                              column
+   survivor channels    the two 112 um channels and the strip    from their west mouths
+                        east of the column                       (x 770)
+   pin edges            the first rows past each macro's 6 um    leaves of the region's logic
+                        pin-edge gap
+   ===================  =======================================  ==============================
+
+Trunk and levels. ``core_clk`` enters on the west edge at y = 503.5 um, in
+the central band. The tree builder works on the macros and hard blockages
+as obstructions, so no clock buffer stands over a macro, and its trunk and
+branches run in the band and the gap to reach each region from its open
+side. Trunk, branch and root buffers are ``sg13g2_buf_8`` with a repeater
+at most every 200 um of clock wire; leaf buffers are ``sg13g2_buf_4``. A
+leaf drives at most 7 sinks within 60 um, so that every leaf keeps one free
+sink under the fanout limit of 8. The six tone-erasure flops each join a
+different leaf of the BMU stages' gated trees near the tone channel, and
+the free-sink check counts those leaves on the base layout. The clock gates
+are sinks of the top tree, held at the median of their own sinks while the
+trees are built. A gate whose sinks lie on both sides of a macro is cloned
+for each group that lies apart. Two sinks are in one group when they lie
+within 150 um and the straight line between them crosses no macro. Because
+such chains can still link a group round a macro's end, a group is split
+again where the straight line from a sink to the group's central sink (the
+sink nearest the median) crosses a macro. The ungated tree and each gated
+tree are then balanced by the builder's delay buffers.
+
+Expected tree, from a trial of these settings on release 1.1's placement
+(run 014, placement parasitics): 1,049 buffers and 106 gates in 15 levels,
+``sg13g2_buf_8`` in the trunk and branches, ``sg13g2_buf_4`` at the leaves,
+about 129 mm of clock wire, register arrivals from 2.17 to 2.70 ns at the
+slow corner (mean 2.48 ns), and 5.1 mW of clock power at the workload
+against 7.8 mW for release 1.1's settings on the same placement. That tree
+misses the skew target by 0.13 ns and the latency target by 0.28 ns before
+routing, and release 1.1's skew grew by 0.28 ns from the tree to the final
+layout. The spread lies between the trees of different gates (each gated
+tree spreads by less than 0.03 ns), and the latency has a floor in the
+clock path from the west-edge root to the north strip through the gap
+(about 2,300 um, at least 12 ``sg13g2_buf_8`` stages). Three settings of
+the builder were tried for the spread, with the results in the run record
+of run 014; a target that they miss stands in ``signoff/pending`` with its
+figure.
+
+SRAM taps. Each SRAM clock pin hangs on its own ``sg13g2_buf_8`` beside the
+tree net whose slow arrival, with the buffer and the wire round the macros
+to the pin, comes closest to 0.40 ns ahead of the earliest flop that the
+macro's pins reach through any depth of logic, never less than 0.05 ns ahead
+and never more than 0.55 ns. The search looks first within 200 um of wire
+measured round the macros, and doubles the reach only where no nearer net
+leads. The bound of 0.65 ns (the clock-tree check) is on the advance over
+the earliest such flop. Later flops see more advance, which the SRAM input
+setup paths pay; the sign-off times those paths and the read paths with 5%
+OCV, so the advance is a placement target and not a timing margin. The taps
+are placed with the tree and need no buffer after it, and the ECO stage
+adds no clock buffer at a macro. The clock-tree check holds every SRAM
+clock pin within 150 ps of slew.
+
+Clock wires. Clock nets take the default rule on Metal2 to Metal5, like the
+signal nets: a non-default rule stopped timing repair after the tree in an
+earlier run (ODB-0445). Their estimate before routing is the kit's clock
+wire model with the slow corner's 12% more capacitance.
+
+Targets. On the final layout of each revision, measured by the project's
+clock-tree check at the slow corner: the skew among register clock pins of
+``core_clk`` (latest less earliest arrival) at most 0.40 ns; latency (mean
+register arrival) at most 2.2 ns; the SRAM clock pins apart, with their
+advance against the bound of 0.65 ns; clock pin slew within 150 ps at the
+slow corner (the sign-off holds it at the typical corner, and the check
+fails a clock pin over it at the fast corner); no clock cell over a macro
+and no clock net whose straight line from driver to load crosses a macro.
+The sign-off keeps every port register within 500 ps of the mean arrival at
+every corner. The clock network's power at the workload is at most 6.7 mW
+(a goal of the specification's limits). The total of 17.6 mW then needs
+the clock network at 6.46 mW or less unless the data path gives more.
+
+Scan shift. In the ``shift`` mode ``scan_en`` holds every gate open, so the
+gated trees clock every flop. The scan links between flops of different
+gated trees carry almost no logic and see the whole skew between the trees,
+so hold is repaired in both modes after the tree, and again in the shift
+round of the base flow's ECO stage on the routed layout.
+
 12 Power
 ========
+
+12.1 Grid
+---------
 
 Standard-cell rails on Metal1 (0.44 um) connect to TopMetal1 straps running
 north to south (6 um wide every 75.6 um) and to TopMetal2 straps running east
@@ -791,6 +903,78 @@ the TopMetal2 strap ends at the east and west die edges, where the chip's ring
 connects. The TopMetal2 straps of the two nets stand 35 um apart, above the
 5 um that lines wider than 5 um must keep. The static drop on each rail must
 stay within 3% at the workload's power.
+
+12.2 Power at the workload
+--------------------------
+
+Power is read on the whole ``+test=workload`` run at the typical corner in
+the ``func`` mode, from the final netlist with its extracted parasitics. The
+goals are at most 17.6 mW in all and at most 6.7 mW in the clock network.
+Release 1.1 read 19.52 mW, 8.38 mW of it in the clock network. By group
+(``flow/power_groups.tcl`` on release 1.1's final layout, parasitics and
+workload activity; a clock net's switching power is split between its wire
+and its load pins by capacitance):
+
+.. table:: Release 1.1 power by group, mW
+   :widths: 40 12 12
+
+   =====================================  =======  ======
+   Group                                  Cells    mW
+   =====================================  =======  ======
+   clock buffers, internal                1,344    4.828
+   clock wires, switching                 --       1.944
+   clock cell input pins, switching       --       0.918
+   register clock pins, switching         --       0.407
+   clock gates, internal                  106      0.206
+   SRAM clock taps and pins               8        0.074
+   clock network                          --       8.376
+   registers (internal and outputs)       3,851    4.938
+   macros                                 8        3.876
+   other data logic                       35,728   2.106
+   hold buffers and delay cells           923      0.077
+   all groups                             --       19.373
+   =====================================  =======  ======
+
+The groups sum to 19.37 mW, 0.15 mW below the sign-off's 19.52 mW, which
+reads the ports and macros through views of its own; the clock network
+agrees with the sign-off's 8.376 mW.
+
+The clock buffers' internal power and the input pins that they load are 5.7
+of the 8.38 mW, and most of it is in the ``sg13g2_buf_16`` branches and the
+``sg13g2_buf_8`` leaves: this plan sizes the tree down (section 11.2). The
+wires are 1.94 mW for 156 mm; the tree of section 11.2 shortens them by
+repeaters and regions, not by layer.
+
+The power is that of the workload as the testbench runs it, with its idle
+and configuration cycles. The macros are enabled (``A_MEN``) in 5 to 12% of
+its cycles. In sustained traffic the architecture accesses the tone maps,
+the FEQ memory and the delay buffer about once a pair, and the macros alone
+would then draw far more than the goal; that figure is not a goal of this
+release and has not been computed from a power run.
+
+Timing repair's power recovery downsizes cells on paths with slack, and
+takes them to zero slack whatever margin it is given. The flow runs it after
+the tree with the ``core_clk`` setup uncertainty raised by 0.30 ns, so that
+no downsized path comes within 0.30 ns of the slow-corner setup limit. On
+the trial's placement it resized 1,340 cells (0.4% of cell area) for
+0.009 mW: the data logic's power is mostly in its wires.
+
+Changes that were weighed and not taken:
+
+- SRAM enables. The kit's model gives a macro's clock pin no energy with
+  ``A_MEN`` low only when ``A_WEN`` and ``A_REN`` are low too, and 0.25 to
+  2.6 units a cycle with either high, against 36 to 91 for an access. The
+  wrappers hold ``A_REN`` high in most idle cycles of ``u_delay`` and the
+  survivor banks (duty 0.95 to 0.97) and ``A_WEN`` high in most idle cycles
+  of ``u_feq``, ``u_rxmap`` and ``u_txmap`` (duty 0.88). From those duties
+  and the kit's idle energies, about 0.3 mW of the macros' 3.88 mW is idle
+  energy that gating both enables with ``A_MEN`` in the wrappers would
+  save. It is an estimate, not a power run, and the change lifts the RTL
+  freeze, so it is kept for a release that needs it.
+- Register clock gating in the RTL. The registers' 4.94 mW are mostly their
+  clock-pin internal power. Gating more of the 584 ungated ``core_clk``
+  registers would lift the RTL freeze and move the tone-erasure and metal
+  patches, so the RTL stays frozen in this release.
 
 13 Tone-erasure revision
 ========================

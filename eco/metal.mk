@@ -38,7 +38,7 @@ METAL_TIMEOUT   ?= 7200
 
 .PHONY: metal-count metal-synth metal-layout metal-build metal-views metal-signoff metal-signoff-run metal-masks \
         metal-check-clock-tree metal-check-sram-hold metal-check-tm2 metal-check-scan metal-check-xprop \
-        metal-check-spare-cells
+        metal-check-spare-cells metal-check-frozen
 
 metal-synth: metal-rtl
 	$(call synth_revision,$(METAL_SYNTH_DIR),$(METAL_RTL_DIR)/design.json)
@@ -89,6 +89,11 @@ metal-check-sram-hold:
 # The spare cells that the revision uses are counted, with no limit.
 metal-check-spare-cells:
 	$(MAKE) --no-print-directory check-spare-cells INPUT_DB=$(METAL_DB) USED_LIMIT= LAYOUT_LOGS=$(METAL_CHECKS)
+
+# The frozen table's exceptions name exactly the spare flops that the edit
+# joins to the clock tree (checks/frozen_except.py).
+metal-check-frozen:
+	python3 checks/frozen_except.py signoff/crediton_tcm_metal.toml $(METAL_OUT)/reports/eco_cells.txt
 
 metal-check-tm2:
 	$(MAKE) --no-print-directory check-tm2 GDS=$(METAL_GDS) TM2_WORK=$(METAL_CHECKS)/tm2

@@ -85,13 +85,50 @@ proc sink_groups {sinks reach} {
     lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [dict values $groups]
 }
 
+# Chains of near sinks can still link a group round a macro's end, so a
+# group is split again where the straight line from a sink to the group's
+# central sink crosses a macro.
+proc central_sink {group} {
+    set xs [lsort -integer [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]]
+    set ys [lsort -integer [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    set best ""
+    set best_distance 0
+    foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    [$best getInst] getLocation
+}
+
+proc split_round_macros {groups reach} {
+    set result {}
+    foreach group $groups {
+        lassign [central_sink $group] cx cy
+        set near {}
+        set far {}
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            if {[crosses_macro $x $y $cx $cy]} { lappend far $iterm } else { lappend near $iterm }
+        }
+        lappend result $near
+        if {[llength $far]} { lappend result {*}[split_round_macros [sink_groups $far $reach] $reach] }
+    }
+    lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $result
+}
+
 set gate_group_reach [ord::microns_to_dbu 150.0]
 set clones 0
 set original_gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]} }]
 foreach gate $original_gates {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set groups [sink_groups $sinks $gate_group_reach]
+    set groups [split_round_macros [sink_groups $sinks $gate_group_reach] $gate_group_reach]
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
@@ -156,6 +193,8 @@ clock_tree_synthesis \
     -distance_between_buffers     $cts_buffer_distance \
     -buf_list                     $cts_buffers \
     -root_buf                     $cts_root_buffer \
+    -tree_buf                     $cts_tree_buffer \
+    -sink_clustering_buffer       $cts_leaf_buffer \
     -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
@@ -396,9 +435,35 @@ if {[remove_buffer_chains $block]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp -sequence "unbuffer,sizeup"
 }
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# The resizer's power recovery downsizes cells on paths with slack and takes
+# them to zero slack, whatever margin it is given, so the margin is put in
+# the clock uncertainty while it runs.
+set_clock_uncertainty -setup [expr {0.25 + $power_recovery_margin}] [get_clocks core_clk]
+repair_timing -recover_power 100
+read_sdc constraints/func.sdc
+flow_limits
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Hold repair, both modes
+# ----------------------------------------------------------------------------
+# Scan shift holds every clock gate open and times the scan links between
+# gated and ungated flops, which the func mode does not see.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0.0
+read_sdc constraints/shift.sdc
+flow_limits
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0.0
 set_dont_use $hold_delay_cells
+read_sdc constraints/func.sdc
+flow_limits
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 global_connect

@@ -13,6 +13,7 @@ set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set slow_lib     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fast_lib     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set typ_lib      $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set rc_script    $platform_dir/setRC.tcl
 
 # The 512x32 views exist only in the PDK, so every SRAM view is read there.
@@ -25,6 +26,7 @@ set sram_masters {
 set sram_lefs      [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
 set sram_slow_libs [lmap master $sram_masters { string cat $sram_dir/lib/${master}_slow_1p08V_125C.lib }]
 set sram_fast_libs [lmap master $sram_masters { string cat $sram_dir/lib/${master}_fast_1p32V_m55C.lib }]
+set sram_typ_libs  [lmap master $sram_masters { string cat $sram_dir/lib/${master}_typ_1p20V_25C.lib }]
 
 set site_name    CoreSite
 set site_width   0.48
@@ -173,11 +175,16 @@ set layer_adjustment      {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.05}
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 # Leaves of 7 keep one sink free under the fanout limit of 8 on every leaf.
+# Trunk and branches are buf_8 with a repeater every 200 um, leaves buf_4
+# (Specification, section 11.2): the builder's default of the root buffer
+# in every branch put 768 buf_16 in release 1.1's tree.
 set cts_cluster_size      7
 set cts_cluster_diameter  60.0
-set cts_buffer_distance   100.0
+set cts_buffer_distance   200.0
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer       sg13g2_buf_16
+set cts_root_buffer       sg13g2_buf_8
+set cts_tree_buffer       sg13g2_buf_8
+set cts_leaf_buffer       sg13g2_buf_4
 set cts_split_buffer      sg13g2_buf_8
 
 # SRAM clock pins lead their earliest neighbouring flop at the slow corner by
@@ -191,6 +198,7 @@ set sram_tap_reach        200.0
 set sram_tap_wire_delay   0.0003
 
 set cts_setup_margin      0.05
+set power_recovery_margin 0.30
 set cts_hold_margin       0.06
 set hold_delay_cells      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

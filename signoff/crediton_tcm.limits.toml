@@ -114,3 +114,14 @@ max    = 260
 [[goal]]
 figure = "die_area_um2"
 max    = 2070000
+
+# power at the workload, typical corner, for the clock and power recovery
+# of release 1.2: release 1.1 read 19.52 mW in all, 8.38 mW of it in the
+# clock network; the targets are 10% and 20% below those
+[[goal]]
+figure = "power_mw"
+max    = 17.6
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 6.7

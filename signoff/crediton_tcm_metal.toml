@@ -22,8 +22,8 @@ gds   = "$metal_out/crediton_tcm_metal.gds"
 [frozen]
 start  = "$eco_db"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_0"]
-reason = "the stall flag is a spare flop (the first cell of each island, spare_N_0) joined to a free net of the core clock tree; no clock-tree cell is added, moved or resized"
+except = ["spare_23_0"]
+reason = "the stall flag is the spare flop spare_23_0, the one flop that the edit uses, joined to a free net of the core clock tree; no clock-tree cell is added, moved or resized. make metal-check-frozen compares this list with the edit's cell report"
 
 # A metal-only change: spare cells alone, none added, removed, moved or
 # resized
