@@ -203,6 +203,29 @@ check-free-sinks: $(CTS_STAMP)
 signoff-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_TOML) --early $(FLOW)/place/crediton_tcm.odb --out $(FLOW)/early
 
+# ----------------------------------------------------------------------------
+# Run-record reports
+# ----------------------------------------------------------------------------
+# Power by group from a sign-off run's final layout, typical parasitics and
+# workload activity (POWER_RUN names the run's folder), and the clock nets
+# over a layout. Neither is a step of make signoff.
+POWER_RUN     ?= build/signoff/crediton_tcm
+POWER_REPORT  ?= build/reports/$(notdir $(POWER_RUN))
+CLOCK_DB      ?= $(FLOW)/final/crediton_tcm.odb
+CLOCK_PICTURE ?= build/reports/clock_tree.png
+
+.PHONY: power-groups clock-picture
+
+power-groups:
+	mkdir -p $(dir $(POWER_REPORT))
+	INPUT_DB=$(POWER_RUN)/layout/final.odb POWER_SPEF=$(POWER_RUN)/parasitics/typ_1p20V_25C.spef \
+	    POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_OUT=$(POWER_REPORT)_power.tsv \
+	    POWER_TREE=$(POWER_REPORT)_tree.txt $(OPENROAD) flow/power_groups.tcl
+
+clock-picture:
+	mkdir -p $(dir $(CLOCK_PICTURE))
+	INPUT_DB=$(CLOCK_DB) OUTPUT=$(CLOCK_PICTURE) $(OPENROAD) flow/clock_picture.tcl
+
 ci-flow: check-floorplan check-flow check-sram-inputs signoff-early
 
 clean-flow:
