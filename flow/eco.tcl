@@ -41,6 +41,31 @@ set misses [expr {[sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -
                   [sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0}]
 set antennas [check_antennas -report_file $stage_dir/reports/antenna_before.txt]
 
+# Nets whose extracted network falls apart. In run 014 the extraction gave
+# _50330_/A2 no path from its driver on net16179, whose wires LVS found
+# joined, and the hand-off views and the sign-off stopped on a partly
+# annotated net. Routed again alone, and with the nets on the other pins of
+# the cut-off load, the net came back the same, so the cut-off load moves by
+# a site and all its nets are routed again.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ partially unannotated drivers\.\n(.*)$} $annotation -> partial_text]} {
+    error "eco: parasitic annotation not understood"
+}
+set split_nets {}
+set cut_off_loads {}
+foreach line [split $partial_text \n] {
+    if {[regexp {^ (\S+)$} $line -> pin_name]} {
+        lappend split_nets [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName]
+    } elseif {[regexp {^  (\S+)$} $line -> pin_name]} {
+        lappend cut_off_loads [[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getName]
+    }
+}
+set cut_off_loads [lsort -unique $cut_off_loads]
+set split_nets [lsort -unique $split_nets]
+puts "eco: [llength $split_nets] nets with a split extracted network"
+
 # Register and clock-gate clock pins whose slew at the slow corner stands for
 # more than the sign-off's 150 ps at the typical corner. The tree builder hangs flops on
 # branch nets as if the macros were not there, and in run 009 such wires ran
@@ -119,8 +144,16 @@ proc sram_advance {cells macro} {
 # The advance is a functional-mode figure: in shift mode the neighbours'
 # arrivals differ, and in run 011's trial a shift round found four macros
 # over the bound that the functional rounds had met.
+#
+# SRAM clocks too near their neighbours or after them. In run 014's trial
+# u_surv1 and u_surv2 were tapped 0.41 ns ahead at the clock-tree stage and
+# routed 0.09 and 0.03 ns after their first neighbours, since their taps'
+# nets, on the builder's delay chains, came 0.8 ns later once routed. Such a
+# macro's tap buffer takes its input from another net of the same tree.
+set advance_floor 0.10
 set cells [sta_cell_map]
 set early_macros {}
+set late_macros {}
 set advance_pins [if {$mode eq "func"} { set macro_clock_pins } else { list }]
 foreach pin $advance_pins {
     set macro [[sta::sta_to_db_pin $pin] getInst]
@@ -128,6 +161,9 @@ foreach pin $advance_pins {
     if {$advance > $advance_limit} {
         lappend early_macros $macro
         puts [format "eco: %s clocked %.3f ns ahead of its first neighbour" [$macro getName] $advance]
+    } elseif {$advance < $advance_floor} {
+        lappend late_macros $macro
+        puts [format "eco: %s clocked %.3f ns ahead of its first neighbour, under %.2f" [$macro getName] $advance $advance_floor]
     }
 }
 
@@ -213,10 +249,11 @@ foreach line [split $text \n] {
 }
 puts "eco: [dict size $weak_drivers] weak buffers on nets over $weak_slew_bound ns of slew"
 
-if {!$misses && !$antennas && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
+if {!$misses && !$antennas && ![llength $split_nets] && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
     ![llength $late_sinks] &&
-    ![llength $slow_gates] && ![llength $slow_macro_clocks] && ![dict size $weak_drivers] && ![llength $early_macros]} {
-    puts "eco: no timing miss, antenna violation, slow clock pin, SRAM pin over its limit, early SRAM clock or weak buffer, database unchanged"
+    ![llength $slow_gates] && ![llength $slow_macro_clocks] && ![dict size $weak_drivers] && ![llength $early_macros] &&
+    ![llength $late_macros]} {
+    puts "eco: no timing miss, antenna violation, split net, slow clock pin, SRAM pin over its limit, early SRAM clock or weak buffer, database unchanged"
     write_db $stage_dir/$design_name.odb
     foreach suffix {"" _slow _fast} {
         file copy -force [file rootname $::env(INPUT_SPEF)]$suffix.spef $stage_dir/$design_name$suffix.spef
@@ -391,6 +428,56 @@ dict for {name driver} $weak_drivers {
     replace_cell $name $weak_buffer_cell
 }
 
+# A late macro's tap buffer takes its input from a net of the same tree
+# that existed before this round and clocks no macro, within 300 um and
+# with a free sink, whose predicted advance lands nearest the target. The
+# prediction takes the driver's arrival, the tap's own delay to the clock
+# pin as now, and the clock-tree stage's wire delay for the distance. Each
+# trial connection would retime the whole clock network, so only the
+# chosen one is made. Both nets are routed again.
+set retap_nets {}
+set advance_aim 0.40
+set cells [sta_cell_map]
+foreach macro $late_macros {
+    set tap_net [[$macro findITerm A_CLK] getNet]
+    set tap [net_driver_inst $tap_net]
+    set input [$tap findITerm A]
+    set old_net [$input getNet]
+    set source [clock_source $old_net]
+    set clock_arrival [pin_arrival $cells $macro A_CLK slow]
+    set first [expr {[sram_advance $cells $macro] + $clock_arrival}]
+    set tap_delay [expr {$clock_arrival - [pin_arrival $cells $tap A slow]}]
+    lassign [$tap getLocation] tx ty
+    set best ""
+    set best_error 1e9
+    foreach candidate [clock_nets $block] {
+        set driver [net_driver_inst $candidate]
+        if {$driver eq "NULL" || $candidate eq $old_net || ![dict exists $before [$driver getName]] ||
+            [[$driver getMaster] isBlock] ||
+            ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [clock_source $candidate] ne $source} continue
+        set loads [lmap iterm [$candidate getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $loads] >= 8 || [llength [lmap inst $loads { expr {[[$inst getMaster] isBlock] ? 1 : [continue]} }]]} continue
+        lassign [$driver getLocation] dx dy
+        set distance [ord::dbu_to_microns [expr {abs($dx - $tx) + abs($dy - $ty)}]]
+        if {$distance > 300.0} continue
+        set advance [expr {$first - [pin_arrival $cells $driver X slow] - $tap_delay - $sram_tap_wire_delay * $distance}]
+        if {$advance < $advance_floor || $advance > $advance_limit} continue
+        if {abs($advance - $advance_aim) < $best_error} {
+            set best $candidate
+            set best_error [expr {abs($advance - $advance_aim)}]
+            set best_advance $advance
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: no net of $source within 300 um gives [$macro getName] its advance"
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    lappend retap_nets [$old_net getName] [$best getName]
+    puts [format "eco: %s tapped from %s, predicted advance %.3f ns" [$macro getName] [$best getName] $best_advance]
+}
+
 # Each candidate cell is timed in front of the early macro's clock pin. The
 # new net has no parasitics yet, which suits a cell beside the pin.
 set index 0
@@ -443,7 +530,10 @@ set changed {}
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {$name in $cut_off_loads} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [ord::microns_to_dbu $site_width]}] $y
+    } elseif {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
         continue
     }
@@ -458,7 +548,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 
-foreach name $late_nets { dict set touched $name [$block findNet $name] }
+foreach name [concat $late_nets $split_nets $retap_nets] { dict set touched $name [$block findNet $name] }
 
 # The touched nets lose their wires, so that the router takes them again.
 dict for {name net} $touched {
