@@ -350,9 +350,12 @@ layout picture; no flow was run for the review. Four findings were raised.
      - Before a release run, every step of ``make signoff`` runs once on
        the layouts of the job's last trial. The release's record comes
        from one unbroken run in a fresh clone of its build-input commit.
-     - Run 014 is the trial of release 1.2 and runs every step of ``make
-       signoff`` in the development build; release 1.2's record comes from
-       a later unbroken run.
+     - Run 014's trial ran every step of ``make signoff`` in a fresh clone
+       of ``52d0c89``; it stopped nowhere and found a net that the
+       extraction split and two SRAM clocks that routing made late, both
+       repaired in the ECO stage since. A second trial runs from the
+       repair, and release 1.2's record is to come from a later unbroken
+       run.
    * - E2
      - high
      - The clock network is 8.38 of the 19.52 mW (43%) and grew by 1.43 mW
@@ -362,7 +365,10 @@ layout picture; no flow was run for the review. Four findings were raised.
      - A clock and power plan (Specification, sections 11.2 and 12.2),
        derived from release 1.1's power by group, reviewed before any run
        (section 6 below), and built in the clock-tree stage.
-     - Run 014.
+     - Run 014's trial: clock network 8.38 to 6.10 mW, 19.52 to 17.21 mW in
+       all, both goals met on the three revisions; the skew and latency
+       targets are missed (1.177 and 2.724 ns) and stand in
+       ``signoff/pending``.
    * - E3
      - medium
      - The ECO stage runs rounds that change nothing. In run 013 rounds 3
@@ -371,7 +377,9 @@ layout picture; no flow was run for the review. Four findings were raised.
      - A round is skipped when its mode has already found nothing to repair
        on the same database (``eco_rounds.sh``), and each round's time is
        printed.
-     - Run 014's ECO stage log and stage time against run 013's 1,018 s.
+     - Run 014's trial: the third round (``func``) found nothing in 33 s
+       and the fourth was skipped; the stage took 853 s for 157 cells,
+       against 1,018 s for 84 in run 013.
    * - E4
      - medium
      - The metal revision's frozen table excepted ``spare_*_0``, the flop of
@@ -385,7 +393,8 @@ layout picture; no flow was run for the review. Four findings were raised.
        edit whenever the base's islands change.
      - Seen to fail on ``spare_*_0`` and on ``spare_22_0`` against run
        013's edit report, and to pass on ``spare_23_0`` (checks/README.rst,
-       section 11); a step of ``make signoff`` from run 014 on.
+       section 12); passed as a step of ``make signoff`` in run 014's
+       trial.
 
 6 Findings of the clock and power plan review
 =============================================
@@ -425,27 +434,31 @@ and the grid were worked and passed.
      - Section 11.2 gives the cause (spread between gated trees, a latency
        floor in the path to the north strip) and the three builder settings
        tried; a target that they miss stands in ``signoff/pending``.
-     - Run 014 record and ``signoff/pending``.
+     - Run 014: routed skew 1.177 ns and latency 2.724 ns on the trial,
+       and five trees tried at global route (record, section 3); both
+       targets in ``signoff/pending``.
    * - F3
      - medium
      - With the clock at 6.7 mW and nothing else saved, the total is
        19.52 - 1.68 = 17.84 mW, over 17.6.
      - Section 11.2 states that the clock network must reach 6.46 mW for the
        total unless the data path gives more.
-     - Run 014's power figures.
+     - Run 014's trial: 6.10 mW in the clock network, 17.21 mW in all.
    * - F4
      - medium
      - The advance bound was not defined against a flop; a bank whose flops
        spread by 0.53 ns sees up to 0.93 ns of advance on its latest flop.
      - The bound is on the earliest flop, as the check measures it; later
        flops cost the SRAM input setup paths, which the sign-off times.
-     - Section 11.2; sign-off setup in run 014.
+     - Section 11.2; sign-off setup and hold passed in run 014's trial.
    * - F5
      - medium
      - With 5% OCV the minimum advance of 0.05 ns can become negative.
      - The advance is a placement target; the sign-off times the SRAM paths
        with OCV (section 11.2).
-     - Sign-off slack in run 014.
+     - Run 014's trial: sign-off slack passed, but ``u_surv1`` and
+       ``u_surv2`` were routed 0.087 and 0.032 ns after their first
+       neighbours; the ECO stage now retaps a macro under 0.10 ns.
    * - F6
      - medium
      - A tap fed round the survivor column would need about 1,100 um of
@@ -455,14 +468,17 @@ and the grid were worked and passed.
        doubles only where no nearer net leads; the clock-tree check holds
        every SRAM clock pin within 150 ps and the SRAM hold check times
        every SRAM input at both corners.
-     - ``make check-clock-tree`` and ``check-sram-hold`` in run 014.
+     - Run 014's trial: SRAM clock pins within 150 ps (worst clock pin
+       0.169 ns at the slow corner, a register); the SRAM hold check
+       stopped on the split net.
    * - F7
      - medium
      - Clock slew was planned at the typical corner only; a gate driving 7
        flops can reach 0.20 ns at the slow corner.
      - The target is 150 ps at the slow corner, printed by the clock-tree
        check, which fails a pin over it at the fast corner.
-     - ``make check-clock-tree`` in run 014.
+     - Run 014's trial: 0.169 ns at the slow corner, missed; 92.5 ps at
+       the typical corner in the sign-off.
    * - F8
      - medium
      - Chains of near sinks link a gate's group round the east end of
@@ -472,7 +488,8 @@ and the grid were worked and passed.
        group's central sink crosses a macro (``cts.tcl``). The clock-tree
        check counts clock nets whose line from driver to a load crosses a
        macro.
-     - Clone count and the check's count in run 014.
+     - Run 014's trial: 46 clones (39 before); 31 top-tree nets still
+       cross a macro, so the target is missed.
    * - F9
      - medium
      - Scan links from an ungated flop into a gated one fail hold at both
@@ -480,20 +497,22 @@ and the grid were worked and passed.
        layout.
      - Hold is repaired in both modes after the tree, and again in the base
        flow's ECO shift round.
-     - Run 014's clock-tree stage and ECO rounds.
+     - Run 014's trial: shift hold +0.032 ns at the fast corner; the ECO's
+       shift round changed 20 cells.
    * - F10
      - medium
      - The plan said the six tone-erasure flops join three leaves with one
        free sink each.
      - Each flop joins a different leaf; the free-sink check counts them on
        the base layout.
-     - ``make check-free-sinks`` in run 014.
+     - ``make check-free-sinks`` passed in run 014's trial.
    * - F11
      - medium
      - No target or rule held the port registers near the mean arrival.
      - Section 11.2 names the sign-off's window of 500 ps about the mean at
        every corner.
-     - Sign-off ``clocks`` check in run 014.
+     - Run 014's trial: 0.488 ns at the slow corner, 12 ps inside the
+       limit.
    * - F12
      - low
      - The power table's rows did not add to its totals after rounding.
@@ -513,4 +532,4 @@ and the grid were worked and passed.
        no rows, and reserved no area for delay cells.
      - Leaves sit in the first rows past the gap. No area is reserved; the
        delay cells of release 1.1 (923) were placed without it.
-     - Placement and hold repair in run 014.
+     - Run 014's trial: 988 hold cells placed, hold met.

@@ -847,7 +847,9 @@ clock path from the west-edge root to the north strip through the gap
 (about 2,300 um, at least 12 ``sg13g2_buf_8`` stages). Three settings of
 the builder were tried for the spread, with the results in the run record
 of run 014; a target that they miss stands in ``signoff/pending`` with its
-figure.
+figure. On the routed layout of run 014's trial the clock network read
+6.10 mW at the workload, and the register arrivals spread from 2.30 to
+3.48 ns at the slow corner (mean 2.72 ns).
 
 SRAM taps. Each SRAM clock pin hangs on its own ``sg13g2_buf_8`` beside the
 tree net whose slow arrival, with the buffer and the wire round the macros

@@ -35,6 +35,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    011   4ae4077  both revisions, PASS     +0.040    0         +0.035  0 (GR)    0    641,929
    012   71bc86d  sign-off trials, FAIL    +0.106    0         +0.026  0 (GR)    0    657,630
    013   a5416af  three revisions, PASS    +0.210    0         +0.034  0 (GR)    0    653,696
+   014   52d0c89  trial of 1.2, FAIL       +0.090    0         +0.032  0 (GR)    0    631,796
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -70,6 +71,12 @@ Run 013 (record ``013_release.rst``) built the three revisions of release
 fixes of ``a5416af``, as its record describes; its timing is the sign-off
 command's for the base revision (tone erasure and metal: +0.210 ns setup,
 +0.034 and +0.035 ns hold).
+
+Run 014 (record ``014_clock_power.rst``) is the trial of release 1.2's
+clock tree and power recovery, one ``make signoff`` in a fresh clone of
+``52d0c89``. Its sign-off failed on one split net's parasitics and on the
+pending rows of the power goals that it met; its timing and area are the
+sign-off command's for the base revision (17.21 mW, 6.10 mW in the clock).
 
 ``runs/signoff.csv`` holds the main figures of both revisions from run 011,
 written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);

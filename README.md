@@ -41,9 +41,50 @@ git checkout <record commit>
 make signoff NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
 ```
 
-Release 1.0 builds the same way from `3bcd61c` (its `make signoff` takes
-`SIGNOFF_JOBS=8` and runs its two sign-offs one after the other), and its
-figures are in `runs/011_release.rst`.
+Release 1.1 builds this way from `7e38b15`, the commit of its record, with
+the limits and scripts of that commit; its figures are below and in
+`runs/013_release.rst`. Release 1.0 builds the same way from `3bcd61c` (its
+`make signoff` takes `SIGNOFF_JOBS=8` and runs its two sign-offs one after
+the other), and its figures are in `runs/011_release.rst`.
+
+## Release 1.2, in preparation
+
+Release 1.2 is a power recovery of the same three revisions, with the same
+function, ports and IDs: a clock tree planned from release 1.1's power by
+group (Crediton-TCM Specification, sections 11.2 and 12.2, reviewed in the
+Crediton-TCM Design Review, section 6), power recovery after the tree, and
+the fixes of the review of release 1.1 (E1 to E4, section 5). Its limits
+add two goals: at most 17.6 mW at the workload, and at most 6.7 mW in the
+clock network. It is not released yet, and release 1.1 remains the signed-off
+release.
+
+Its trial, run 014 (`runs/014_clock_power.rst`), was one `make signoff` from
+commit `52d0c89` in a fresh clone. It met both power goals and every timing,
+layout and electrical check on all three revisions, and failed on one net
+that the extraction split, on two SRAM clocks that routing made late, and
+on the pending rows of the goals that it met. Commit `a7d3d8e` repairs the
+first two in the ECO stage and drops the rows; a second trial from it is
+recorded in the same file. Release 1.2's own run, one unbroken `make
+signoff` with `--record` from its build-input commit, has not been made.
+
+| Figure, run 014's trial | Release 1.1 (run 013) | Base | Tone erasure | Metal |
+|---|---|---|---|---|
+| Power at the workload, typical (goal at most 17.6 mW) | 19.52 mW | 17.21 mW | 17.22 mW | 17.22 mW |
+| Clock network (goal at most 6.7 mW) | 8.38 mW | 6.10 mW | 6.10 mW | 6.10 mW |
+| Clock buffers / clock wires / clock pins, gates and taps | 4.83 / 1.94 / 1.61 mW | 2.79 / 2.04 / 1.27 mW | not split | not split |
+| Registers / macros / other logic / hold cells | 4.94 / 3.88 / 2.11 / 0.08 mW | 4.92 / 3.88 / 2.10 / 0.08 mW | not split | not split |
+| `core_clk` register skew, slow, project check (target 0.40 ns) | 0.853 ns | 1.177 ns | 1.178 ns | 1.177 ns |
+| `core_clk` mean register arrival, slow, project check (target 2.2 ns) | 2.668 ns | 2.724 ns | 2.725 ns | 2.725 ns |
+| Sign-off clock latency slow / typ / fast | 2.541 / 1.582 / 1.051 ns | 2.595 / 1.595 / 1.036 ns | 2.595 / 1.596 / 1.037 ns | 2.595 / 1.596 / 1.037 ns |
+| Sign-off clock skew; port register skew (at most 0.5 ns) | 0.812; 0.253 ns (func, slow) | 1.121; 0.488 ns | 1.122; 0.489 ns | 1.121; 0.489 ns |
+| Setup func slow, hold worst | +0.210, +0.034 ns | +0.090, +0.032 ns | +0.090, +0.032 ns | +0.090, +0.032 ns |
+| Cell area | 653,696 um2 | 631,796 um2 | 633,115 um2 | 633,115 um2 |
+
+The power groups are those of `make power-groups` on the base revision's
+sign-off folder; the tone-erasure and metal revisions were not split. The
+project's clock-tree check failed on the trial's layouts (a split net and
+two late SRAM clocks); its figures above are read from its logs, which
+print them before the failure lines.
 
 ## Release 1.1
 
@@ -129,10 +170,35 @@ to GDS with spare cells, the hand-off views, the tone-erasure ECO and the
 metal-only ECO with its changed-mask list; `make signoff` for the three
 revisions. The findings of the review of release 1.0 (D1 to D5,
 Crediton-TCM Design Review, section 4) each have a fix and a run.
-`signoff/pending` is empty.
 
-Open: none of the specification's targets. Weaknesses found, and what is
-not done:
+Release 1.2 work: the power goals' lock, the power-group report, the clock
+and power plan with its review, the tree and power recovery of the plan, and
+the fixes of E1 to E4 are in; run 014's trial met both power goals. Open for
+release 1.2:
+
+- Release 1.2 itself: the second trial (from `a7d3d8e`, section 5 of
+  `runs/014_clock_power.rst`) and then one unbroken `make signoff
+  SIGNOFF_FLAGS=--record` from the release's build-input commit, followed by
+  `signoff run --release` on the three configurations.
+- The clock tree plan's skew (0.40 ns) and latency (2.2 ns) targets:
+  1.177 and 2.724 ns on the trial's layout, worse than release 1.1's 0.853
+  and 2.668 ns. Five trees were tried; they stand in `signoff/pending`.
+- The plan's other tree targets missed on the trial: clock pin slew at the
+  slow corner 0.169 ns against 150 ps (the sign-off's typical-corner figure
+  is 92.5 ps), and 31 clock nets whose straight line to a load crosses a
+  macro (no clock cell stands over one).
+- The ECO stage still adds clock buffers: 14 `sg13g2_buf_8` beside register
+  clock pins over 0.17 ns of slew at the slow corner, flops that the builder
+  hung straight on branch buffers.
+- The port register skew of the trial, 0.488 ns at the slow corner, is
+  within 12 ps of the sign-off's 0.5 ns.
+- Power in sustained traffic is not computed: the goals are read on the
+  whole workload run, whose macros are enabled in 5 to 12% of cycles. About
+  0.3 mW of SRAM idle energy (enables held high with `A_MEN` low), estimated
+  from the workload's duties, is left for an RTL change.
+
+Open for release 1.1: none of the specification's targets. Weaknesses found,
+and what is not done:
 
 - Run 013 is one clone but not one unbroken `make signoff`: two scripts
   failed on the spare cells and the metal revision's tie cell after the
@@ -147,11 +213,13 @@ not done:
   cell lies at 178.7 um from its nearest spare; 13 of the 48 islands sit in
   a channel or in front of a macro pin edge, where no other site reaches.
 - The clock-tree builder still does not see the macros. Clock gates are
-  cloned for sinks that a macro separates (39 on run 013's placement), and
-  the ECO moves clock pins that stay over 0.9 ns late, which it did not
-  need to in run 013.
-- The ECO stage's run time is about that of run 011 (1,018 s against 995 s),
-  though it changed far fewer cells (84 against 203).
+  cloned for sinks that a macro separates (39 on run 013's placement, 46 on
+  run 014's with groups split again at macros), and the ECO moves clock pins
+  that stay over 0.9 ns late, which it did not need to in runs 013 and 014.
+- The ECO stage's run time in run 013 was about that of run 011 (1,018 s
+  against 995 s), though it changed far fewer cells. It now skips a round
+  whose mode found nothing on the same database (853 s in run 014's trial,
+  for 157 cells).
 - The flow's slow and fast SPEF files scale the capacitance of one
   extraction by 1.12 and 0.88, the factors that the sign-off tool's own
   SPEF headers showed; resistance is not scaled.
@@ -185,8 +253,10 @@ the model.
 | `make eco-build`, `eco-views` | the revision's synthesis, layout (rerun when its scripts or the base's final stage change) and hand-off views in `build/eco/views/` |
 | `make eco-check-clock-tree`, `eco-check-sram-hold`, `eco-check-tm2`, `eco-check-scan`, `eco-check-xprop`, `eco-check-spare-cells` | the project's own checks of the revision's layout and netlist |
 | `make metal-rtl`, `metal-tb`, `metal-synth`, `metal-layout`, `metal-build`, `metal-signoff` | the metal revision's RTL and testbench (`build/metal/`), synthesis, metal-only layout on the tone-erasure revision's final database (`ECO_DB`), views and sign-off (`signoff/crediton_tcm_metal.toml`) |
-| `make metal-count`, `metal-masks`, `metal-check-*` | cells and fill changed against the tone-erasure revision (none may), the changed-mask list, and the project's checks of the metal revision |
+| `make metal-count`, `metal-masks`, `metal-check-*` | cells and fill changed against the tone-erasure revision (none may), the changed-mask list, and the project's checks of the metal revision, among them `metal-check-frozen`, which holds the frozen table's exceptions to the flops that the edit uses |
 | `make check-spare-cells`, `changed-masks` | the spare islands and each cell's distance to them; the layers that differ between two GDS files (`checks/README.rst`) |
+| `make power-groups POWER_RUN=build/signoff/<name>` | power by group and the clock tree's figures from a sign-off run's final layout, parasitics and workload activity (`flow/power_groups.tcl`) |
+| `make clock-picture` | the clock nets over the final layout, as a picture |
 | `make congestion-map` | global-route congestion map of the survivor column, or of `MAP_REGION`, with the spare islands |
 | `tb/run.sh` | builds the testbench once and runs every run of `design.json` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the vectors |
