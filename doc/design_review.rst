@@ -353,9 +353,10 @@ layout picture; no flow was run for the review. Four findings were raised.
      - Run 014's trial ran every step of ``make signoff`` in a fresh clone
        of ``52d0c89``; it stopped nowhere and found a net that the
        extraction split and two SRAM clocks that routing made late, both
-       repaired in the ECO stage since. A second trial runs from the
-       repair, and release 1.2's record is to come from a later unbroken
-       run.
+       repaired in the ECO stage since. The second trial, from
+       ``a7d3d8e``, passed every project step and failed the sign-off's
+       port register window (0.560 ns against 0.5 ns); release 1.2's record
+       is to come from a later unbroken run.
    * - E2
      - high
      - The clock network is 8.38 of the 19.52 mW (43%) and grew by 1.43 mW

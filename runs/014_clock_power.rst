@@ -273,3 +273,46 @@ used ``spare_23_0`` as its flop, as the frozen table names it, and
 The pictures are the final stage's ``layout.png`` and ``make clock-picture``
 on the final database, each scaled to 1,000 pixels with ImageMagick's
 ``convert -resize 1000x -colors 64``.
+
+5 Second trial
+==============
+
+The second trial ran ``make signoff`` in a fresh clone of commit
+``a7d3d8e`` at the same settings. Up to detailed routing its stages took the
+same content keys as the first trial's and gave the same database. The ECO
+stage then found the split net and the three SRAM clocks under 0.10 ns of
+advance in its first round::
+
+    eco: 1 nets with a split extracted network
+    eco: u_surv1.u_macro clocked -0.100 ns ahead of its first neighbour, under 0.10
+    eco: u_surv2.u_macro clocked -0.060 ns ahead of its first neighbour, under 0.10
+    eco: u_surv3.u_macro clocked 0.000 ns ahead of its first neighbour, under 0.10
+    eco: u_surv1.u_macro tapped from clknet_leaf_19_core_clk, predicted advance 0.371 ns
+    eco: u_surv2.u_macro tapped from delaynet_52_core_clk, predicted advance 0.373 ns
+    eco: u_surv3.u_macro tapped from clknet_3_4_0_core_clk_regs, predicted advance 0.361 ns
+
+It changed 133, 39 and 2 cells in three rounds (482, 329 and 181 s) and
+found nothing in the fourth (23 s), 1,026 s in all; the fourth round ran,
+since the third had changed cells. No later round found a split net or a
+late SRAM clock, and the hand-off views of the base revision passed.
+
+Every step of the project passed this time on all three revisions: the
+hand-off views, the clock-tree checks (SRAM advance 0.175 to 0.481 ns), the
+SRAM hold checks, the scan, four-state, TopMetal2, spare-cell, frozen
+exception and view-constraint checks. The sign-off's ``parasitics``,
+``slack`` and ``power`` checks passed on all three, and the base revision
+read 6.12 mW in the clock network and 17.09 mW in all by ``make
+power-groups``. The sign-off's ``clocks`` check failed on all three on one
+port register::
+
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.56087 ns (at most 0.5), u_surv0.wdata_q[0]$_DFF_P_/CLK at 3.173, mean 2.613; 1 of 209 port registers over
+
+The first trial's worst port register had stood 12 ps inside the limit; the
+second trial's ECO rounds, with their three retaps and 174 cells, moved the
+survivor banks' input registers later, and the register skew of the
+project's check grew from 1.177 to 1.278 ns (mean 2.743 ns). The new tree
+leaves the port registers too near the sign-off's window, so release 1.2
+cannot be made from this commit: the port registers need a bound of their
+own in the tree or in the ECO stage's late-pin rule, and a third trial.
+The sign-off runs' DRC, and with it their verdict lines, had not ended when
+the work stopped; the run was stopped with them.

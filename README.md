@@ -63,9 +63,14 @@ commit `52d0c89` in a fresh clone. It met both power goals and every timing,
 layout and electrical check on all three revisions, and failed on one net
 that the extraction split, on two SRAM clocks that routing made late, and
 on the pending rows of the goals that it met. Commit `a7d3d8e` repairs the
-first two in the ECO stage and drops the rows; a second trial from it is
-recorded in the same file. Release 1.2's own run, one unbroken `make
-signoff` with `--record` from its build-input commit, has not been made.
+first two in the ECO stage and drops the rows. The second trial, from
+`a7d3d8e`, passed every step of the project and the sign-off's parasitics,
+slack and power checks on all three revisions, and failed the sign-off's
+port register window on one register (0.560 ns against 0.5 ns,
+`u_surv0.wdata_q[0]`), which now stands in `signoff/pending`. Release 1.2's
+own run, one unbroken `make signoff` with `--record` from its build-input
+commit, has not been made: the port registers first need a bound of their
+own and a third trial.
 
 | Figure, run 014's trial | Release 1.1 (run 013) | Base | Tone erasure | Metal |
 |---|---|---|---|---|
@@ -176,13 +181,16 @@ and power plan with its review, the tree and power recovery of the plan, and
 the fixes of E1 to E4 are in; run 014's trial met both power goals. Open for
 release 1.2:
 
-- Release 1.2 itself: the second trial (from `a7d3d8e`, section 5 of
-  `runs/014_clock_power.rst`) and then one unbroken `make signoff
-  SIGNOFF_FLAGS=--record` from the release's build-input commit, followed by
-  `signoff run --release` on the three configurations.
+- Release 1.2 itself: a bound for the port registers (the second trial's
+  worst was 0.560 ns from the mean against the sign-off's 0.5 ns), a third
+  trial, and then one unbroken `make signoff SIGNOFF_FLAGS=--record` from
+  the release's build-input commit, followed by `signoff run --release` on
+  the three configurations. `signoff/pending` lists the port register and
+  the record, which the release run renews.
 - The clock tree plan's skew (0.40 ns) and latency (2.2 ns) targets:
-  1.177 and 2.724 ns on the trial's layout, worse than release 1.1's 0.853
-  and 2.668 ns. Five trees were tried; they stand in `signoff/pending`.
+  1.177 and 2.724 ns on the first trial's layout and 1.278 and 2.743 ns on
+  the second's, worse than release 1.1's 0.853 and 2.668 ns. Five trees
+  were tried; they stand in `signoff/pending`.
 - The plan's other tree targets missed on the trial: clock pin slew at the
   slow corner 0.169 ns against 150 ps (the sign-off's typical-corner figure
   is 92.5 ps), and 31 clock nets whose straight line to a load crosses a
@@ -190,8 +198,6 @@ release 1.2:
 - The ECO stage still adds clock buffers: 14 `sg13g2_buf_8` beside register
   clock pins over 0.17 ns of slew at the slow corner, flops that the builder
   hung straight on branch buffers.
-- The port register skew of the trial, 0.488 ns at the slow corner, is
-  within 12 ps of the sign-off's 0.5 ns.
 - Power in sustained traffic is not computed: the goals are read on the
   whole workload run, whose macros are enabled in 5 to 12% of cycles. About
   0.3 mW of SRAM idle energy (enables held high with `A_MEN` low), estimated
