@@ -314,5 +314,26 @@ project's check grew from 1.177 to 1.278 ns (mean 2.743 ns). The new tree
 leaves the port registers too near the sign-off's window, so release 1.2
 cannot be made from this commit: the port registers need a bound of their
 own in the tree or in the ECO stage's late-pin rule, and a third trial.
-The sign-off runs' DRC, and with it their verdict lines, had not ended when
-the work stopped; the run was stopped with them.
+The run ended after 117 minutes::
+
+    SIGNOFF FAIL crediton_tcm (not signed off): 27 passed; failed: clocks, record; ...
+    SIGNOFF FAIL crediton_tcm_eco (not signed off): 28 passed; failed: clocks, record; ...
+    SIGNOFF FAIL crediton_tcm_metal (not signed off): 28 passed; failed: clocks, record; ...
+    30 passed, 3 failed
+
+.. table:: Second trial sign-off figures
+
+   ==============================================  ========================  ========================  ========================
+   Figure                                          Base                      Tone erasure              Metal
+   ==============================================  ========================  ========================  ========================
+   Power at the workload, mW                       17.23                     17.24                     17.25
+   Clock network, mW                               6.12                      6.12                      6.13
+   Setup func slow / typ / fast, ns                +0.092 / +2.207 / +3.055  +0.092 / +2.206 / +3.055  +0.092 / +2.003 / +3.035
+   Hold, slow / typ / fast, ns                     +0.097 / +0.070 / +0.033  +0.099 / +0.070 / +0.033  +0.099 / +0.070 / +0.033
+   Clock latency, sign-off, slow / typ / fast, ns  2.613 / 1.608 / 1.046     2.615 / 1.609 / 1.047     2.615 / 1.610 / 1.047
+   Clock skew, sign-off, ns                        1.217                     1.217                     1.217
+   Port register, func, slow, ns (limit 0.5)       0.561                     0.560                     0.560
+   IR drop VDD / VSS                               0.077% / 0.070%           0.077% / 0.070%           0.077% / 0.070%
+   Cell area, um2                                  632,063                   633,376                   633,376
+   DRC                                             0                         0                         0
+   ==============================================  ========================  ========================  ========================

@@ -64,10 +64,11 @@ layout and electrical check on all three revisions, and failed on one net
 that the extraction split, on two SRAM clocks that routing made late, and
 on the pending rows of the goals that it met. Commit `a7d3d8e` repairs the
 first two in the ECO stage and drops the rows. The second trial, from
-`a7d3d8e`, passed every step of the project and the sign-off's parasitics,
-slack and power checks on all three revisions, and failed the sign-off's
-port register window on one register (0.560 ns against 0.5 ns,
-`u_surv0.wdata_q[0]`), which now stands in `signoff/pending`. Release 1.2's
+`a7d3d8e`, passed every step of the project and every sign-off check but
+two on all three revisions (17.23 / 17.24 / 17.25 mW, 6.12 mW in the clock
+network): the port register window, on one register (0.560 ns against
+0.5 ns, `u_surv0.wdata_q[0]`), and the record, which the release run
+renews. Both now stand in `signoff/pending`. Release 1.2's
 own run, one unbroken `make signoff` with `--record` from its build-input
 commit, has not been made: the port registers first need a bound of their
 own and a third trial.
