@@ -84,6 +84,31 @@ foreach pin [concat [all_registers -edge_triggered -clock_pins] $gate_clock_pins
 }
 puts "eco: [llength $slow_sinks] clock pins over $clock_slew_limit ns of slew"
 
+# The net at the top of a chain of buffers: a port's net, or a clock gate's
+# output
+proc clock_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} { return [$net getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return "NULL"
+}
+
+# A clock's register clock pins (macros apart), their latest arrivals (those
+# of the slow corner) and the mean of these
+proc register_arrivals {clock} {
+    set pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin} }]
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    list $pins $arrivals [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # Register clock pins far later than the mean of their clock. The tree
 # builder does not see the macros: in the first trial of run 012 it hung the
 # capture flops of u_rx_survivor.g_capture[2], north of u_surv2, on leaves
@@ -98,10 +123,7 @@ set late_cells [list sg13g2_buf_8 {*}$hold_delay_cells]
 set late_sinks {}
 if {$mode eq "func"} {
     foreach clock {core_clk apb_clk} {
-        set pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-            expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin} }]
-        set clock_arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-        set mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
+        lassign [register_arrivals $clock] pins clock_arrivals mean
         foreach pin $pins arrival $clock_arrivals {
             if {$arrival > $mean + $late_bound} { lappend late_sinks [list $pin $mean] }
         }
@@ -110,6 +132,55 @@ if {$mode eq "func"} {
 set late_names [lmap sink $late_sinks { get_full_name [lindex $sink 0] }]
 set slow_sinks [lmap pin $slow_sinks { expr {[get_full_name $pin] in $late_names ? [continue] : $pin} }]
 puts "eco: [llength $late_sinks] register clock pins over $late_bound ns after the mean"
+
+# Registers on port paths far later than the mean of their clock. The
+# sign-off holds them within 0.5 ns of the mean at every corner (3% of the
+# period or 500 ps, with macros). In run 014's second trial
+# u_surv0.wdata_q[0], an input port's register behind u_surv0's load gate,
+# was clocked 0.561 ns after the mean at the slow corner: the gate stands
+# 355 um east of its flops, and its gated tree adds three buf_8 levels
+# after it. The port registers are the endpoints of the timed paths from
+# the inputs and the startpoints of those to the outputs, the clock ports
+# apart. A late one on an ungated branch joins the late pins above; one
+# behind a clock gate moves to a clone of the gate beside it, clocked from
+# a net of the gate's own tree (see below). The bound leaves 0.05 ns for
+# the sign-off's extraction and the later rounds.
+set port_bound 0.45
+set gated_port_sinks {}
+if {$mode eq "func"} {
+    set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] { lmap source [get_property $clock sources] { get_full_name $source } }]]]
+    set port_inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
+    set port_registers [dict create]
+    foreach path_end [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path_end startpoint]
+        if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+    }
+    if {![dict size $port_registers]} { error "eco: no port registers found" }
+    set late_port_count 0
+    foreach clock {core_clk apb_clk} {
+        lassign [register_arrivals $clock] pins clock_arrivals mean
+        foreach pin $pins arrival $clock_arrivals {
+            if {![dict exists $port_registers [get_full_name [$pin instance]]] || $arrival <= $mean + $port_bound} continue
+            if {[get_full_name $pin] in $late_names} continue
+            incr late_port_count
+            set source [clock_source [[sta::sta_to_db_pin $pin] getNet]]
+            set source_driver [net_driver_inst [$block findNet $source]]
+            puts [format "eco: port register %s clocked %.3f ns after the mean" [get_full_name [$pin instance]] [expr {$arrival - $mean}]]
+            if {$source_driver ne "NULL" && [[$source_driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+                lappend gated_port_sinks [list $pin $mean]
+            } else {
+                lappend late_sinks [list $pin $mean]
+            }
+        }
+    }
+    set late_names [lmap sink [concat $late_sinks $gated_port_sinks] { get_full_name [lindex $sink 0] }]
+    set slow_sinks [lmap pin $slow_sinks { expr {[get_full_name $pin] in $late_names ? [continue] : $pin} }]
+    puts "eco: [dict size $port_registers] port registers, $late_port_count over $port_bound ns after the mean, [llength $gated_port_sinks] behind a clock gate"
+}
 
 # SRAM clock pins over the same limit. The tap search in the clock-tree stage
 # measures its reach as a straight distance, so a tap can lie on the far side
@@ -250,10 +321,10 @@ foreach line [split $text \n] {
 puts "eco: [dict size $weak_drivers] weak buffers on nets over $weak_slew_bound ns of slew"
 
 if {!$misses && !$antennas && ![llength $split_nets] && ![llength $slow_inputs] && ![llength $loaded_outputs] && ![llength $slow_sinks] &&
-    ![llength $late_sinks] &&
+    ![llength $late_sinks] && ![llength $gated_port_sinks] &&
     ![llength $slow_gates] && ![llength $slow_macro_clocks] && ![dict size $weak_drivers] && ![llength $early_macros] &&
     ![llength $late_macros]} {
-    puts "eco: no timing miss, antenna violation, split net, slow clock pin, SRAM pin over its limit, early SRAM clock or weak buffer, database unchanged"
+    puts "eco: no timing miss, antenna violation, split net, slow or late clock pin, SRAM pin over its limit, early SRAM clock or weak buffer, database unchanged"
     write_db $stage_dir/$design_name.odb
     foreach suffix {"" _slow _fast} {
         file copy -force [file rootname $::env(INPUT_SPEF)]$suffix.spef $stage_dir/$design_name$suffix.spef
@@ -329,22 +400,6 @@ proc pin_groups {pins} {
     return $groups
 }
 
-# The net at the top of a chain of buffers: a port's net, or a clock gate's
-# output
-proc clock_source {net} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} { return [$net getName] }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-proc net_driver_inst {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    return "NULL"
-}
-
 # Late register clock pins. A group moves only to a net that existed before
 # this round, whose driver lies at least 50 um nearer than its own and
 # switches at least 0.2 ns before the mean, so that no move hangs on
@@ -413,6 +468,76 @@ foreach group [pin_groups [lmap sink $late_sinks { lindex $sink 0 }]] {
     incr late_buffers
 }
 puts "eco: $late_buffers buffers for [llength $late_sinks] late clock pins"
+
+# Late port registers behind a clock gate. Each group moves to a clone of
+# its gate placed at the group's centre: the clone's enable and test enable
+# are the gate's own nets, and its clock comes from a net of the tree that
+# clocks the gate, within 200 um, with a free sink, that existed before this
+# round. The net is the one whose predicted arrival at the registers lands
+# nearest the mean: the driver's arrival, the clock-tree stage's wire delay
+# for the distance, and the gate's own delay as now. The clone is named as
+# the clock-tree stage names its clones, so that the power report gives it
+# its original's activity. The nets that the registers leave are routed
+# again, and the clone's nets with it.
+set port_clones 0
+set port_mean [dict create]
+foreach sink $gated_port_sinks { dict set port_mean [get_full_name [lindex $sink 0]] [lindex $sink 1] }
+set cells [sta_cell_map]
+foreach group [pin_groups [lmap sink $gated_port_sinks { lindex $sink 0 }]] {
+    lassign $group pins x y
+    set point [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set gate [net_driver_inst [$block findNet [clock_source $net]]]
+    set mean [dict get $port_mean [get_full_name [lindex $pins 0]]]
+    set gate_clock [[$gate findITerm CLK] getNet]
+    set source [clock_source $gate_clock]
+    set gate_delay [expr {[pin_arrival $cells $gate GCLK slow] - [pin_arrival $cells $gate CLK slow]}]
+    set best ""
+    set best_error 1e9
+    set index 0
+    foreach entry $candidates {
+        lassign $entry candidate candidate_source driver arrival loads
+        if {$candidate_source eq $source && $loads < 8 && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            lassign [$driver getLocation] dx dy
+            set distance [ord::dbu_to_microns [expr {abs($dx - [lindex $point 0]) + abs($dy - [lindex $point 1])}]]
+            set predicted [expr {$arrival + $sram_tap_wire_delay * $distance + $gate_delay}]
+            if {$distance <= 200.0 && abs($predicted - $mean) < $best_error} {
+                set best $index
+                set best_error [expr {abs($predicted - $mean)}]
+                set best_predicted $predicted
+            }
+        }
+        incr index
+    }
+    if {$best eq "" || $best_predicted - $mean > $port_bound - 0.1} {
+        puts "eco: no net of $source within 200 um clocks [llength $pins] late port registers on [$net getName] near the mean"
+        continue
+    }
+    set target [lindex $candidates $best 0]
+    lset candidates $best 4 [expr {[lindex $candidates $best 4] + 1}]
+    set clone_index 0
+    while {[$block findInst "[$gate getName]_clone$clone_index"] ne "NULL" ||
+           [$block findNet "[[$gate findITerm GCLK] getNet] getName]_clone$clone_index"] ne "NULL"} { incr clone_index }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$clone_index"]
+    set clone_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone$clone_index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm CLK] connect $target
+    foreach pin {GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation {*}$point
+    $clone setPlacementStatus PLACED
+    lappend late_nets [$net getName]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    puts [format "eco: %d late port registers of %s on %s from %s, predicted %.3f ns, timed %.3f ns from the mean" [llength $pins] \
+        [$net getName] [$clone getName] [$target getName] [expr {$best_predicted - $mean}] [expr {$latest - $mean}]]
+    incr port_clones
+}
+puts "eco: $port_clones clock gate clones for [llength $gated_port_sinks] late port registers"
 
 # Slow clock pins share a buffer beside them
 set sink_buffers 0
