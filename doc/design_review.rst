@@ -355,8 +355,10 @@ layout picture; no flow was run for the review. Four findings were raised.
        extraction split and two SRAM clocks that routing made late, both
        repaired in the ECO stage since. The second trial, from
        ``a7d3d8e``, passed every project step and failed the sign-off's
-       port register window (0.560 ns against 0.5 ns); release 1.2's record
-       is to come from a later unbroken run.
+       port register window (0.560 ns against 0.5 ns), repaired in the ECO
+       stage since. Run 015, one unbroken ``make signoff`` in a fresh clone
+       of ``338ab7a``, ended "33 passed, 0 failed" with SIGNOFF PASS on
+       the three revisions, and release 1.2's record is that run's.
    * - E2
      - high
      - The clock network is 8.38 of the 19.52 mW (43%) and grew by 1.43 mW
@@ -367,9 +369,10 @@ layout picture; no flow was run for the review. Four findings were raised.
        derived from release 1.1's power by group, reviewed before any run
        (section 6 below), and built in the clock-tree stage.
      - Run 014's trial: clock network 8.38 to 6.10 mW, 19.52 to 17.21 mW in
-       all, both goals met on the three revisions; the skew and latency
-       targets are missed (1.177 and 2.724 ns) and stand in
-       ``signoff/pending``.
+       all, both goals met on the three revisions. Run 015 (release 1.2):
+       6.127 and 17.239 mW on the base revision, both goals met on the
+       three. The skew and latency targets are missed (1.299 and 2.743 ns
+       in run 015) and stand in ``signoff/pending``.
    * - E3
      - medium
      - The ECO stage runs rounds that change nothing. In run 013 rounds 3
@@ -380,7 +383,8 @@ layout picture; no flow was run for the review. Four findings were raised.
        printed.
      - Run 014's trial: the third round (``func``) found nothing in 33 s
        and the fourth was skipped; the stage took 853 s for 157 cells,
-       against 1,018 s for 84 in run 013.
+       against 1,018 s for 84 in run 013. In run 015 the third round
+       changed 4 cells, so the fourth ran and found nothing in 23 s.
    * - E4
      - medium
      - The metal revision's frozen table excepted ``spare_*_0``, the flop of
@@ -395,7 +399,7 @@ layout picture; no flow was run for the review. Four findings were raised.
      - Seen to fail on ``spare_*_0`` and on ``spare_22_0`` against run
        013's edit report, and to pass on ``spare_23_0`` (checks/README.rst,
        section 12); passed as a step of ``make signoff`` in run 014's
-       trial.
+       trials and in run 015.
 
 6 Findings of the clock and power plan review
 =============================================
@@ -513,7 +517,12 @@ and the grid were worked and passed.
      - Section 11.2 names the sign-off's window of 500 ps about the mean at
        every corner.
      - Run 014's trial: 0.488 ns at the slow corner, 12 ps inside the
-       limit.
+       limit. The second trial missed it (0.561 ns at
+       ``u_surv0.wdata_q[0]``, behind a gate 355 um from its flops), so the
+       ECO stage's functional rounds now move a port register over 0.45 ns
+       after the mean to a clone of its gate beside it (section 11.2). Run
+       015: the clone was made in the third round, and the window read
+       0.420 / 0.338 / 0.284 ns at the slow, typical and fast corners.
    * - F12
      - low
      - The power table's rows did not add to its totals after rounding.

@@ -802,7 +802,7 @@ band between the survivor column (top edge y = 499 um) and the macro row of
    ===================  =======================================  ==============================
    Region               Place                                    Reached from the band
    ===================  =======================================  ==============================
-   central band         x 12 to 1595, y 499 to 813              the trunk runs along it
+   central band         x 12 to 1595, y 499 to 813               the trunk runs along it
    north strip          y 1004 to 1273, the full width           through the gap between
                                                                  ``u_feq`` and ``u_txmap``
                                                                  (x 796 to 1178)
@@ -849,7 +849,9 @@ the builder were tried for the spread, with the results in the run record
 of run 014; a target that they miss stands in ``signoff/pending`` with its
 figure. On the routed layout of run 014's trial the clock network read
 6.10 mW at the workload, and the register arrivals spread from 2.30 to
-3.48 ns at the slow corner (mean 2.72 ns).
+3.48 ns at the slow corner (mean 2.72 ns). On release 1.2's layout (run
+015) it read 6.13 mW, and the arrivals spread from 2.30 to 3.60 ns (mean
+2.74 ns).
 
 SRAM taps. Each SRAM clock pin hangs on its own ``sg13g2_buf_8`` beside the
 tree net whose slow arrival, with the buffer and the wire round the macros
@@ -879,7 +881,12 @@ slow corner (the sign-off holds it at the typical corner, and the check
 fails a clock pin over it at the fast corner); no clock cell over a macro
 and no clock net whose straight line from driver to load crosses a macro.
 The sign-off keeps every port register within 500 ps of the mean arrival at
-every corner. The clock network's power at the workload is at most 6.7 mW
+every corner. The tree holds no bound of its own on them, so the functional
+rounds of the ECO stage move a register on a timed port path that is
+clocked more than 0.45 ns after its clock's mean at the slow corner: behind
+a clock gate, to a clone of the gate beside it, clocked from a net of the
+gate's own tree whose arrival lands it nearest the mean; on an ungated
+branch, to a buffer fed from an earlier net of the same tree. The clock network's power at the workload is at most 6.7 mW
 (a goal of the specification's limits). The total of 17.6 mW then needs
 the clock network at 6.46 mW or less unless the data path gives more.
 

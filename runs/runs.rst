@@ -36,6 +36,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    012   71bc86d  sign-off trials, FAIL    +0.106    0         +0.026  0 (GR)    0    657,630
    013   a5416af  three revisions, PASS    +0.210    0         +0.034  0 (GR)    0    653,696
    014   52d0c89  trial of 1.2, FAIL       +0.090    0         +0.032  0 (GR)    0    631,796
+   015   338ab7a  three revisions, PASS    +0.092    0         +0.033  0 (GR)    0    632,115
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -78,6 +79,12 @@ clock tree and power recovery, one ``make signoff`` in a fresh clone of
 pending rows of the power goals that it met; its timing and area are the
 sign-off command's for the base revision (17.21 mW, 6.10 mW in the clock).
 
-``runs/signoff.csv`` holds the main figures of both revisions from run 011,
+Run 015 (record ``015_release.rst``) is release 1.2: one unbroken ``make
+signoff`` in a fresh clone of ``338ab7a`` that signed off all three
+revisions, followed by ``signoff run --release`` on each; its timing and
+area are the sign-off command's for the base revision (17.24 mW, 6.13 mW
+in the clock).
+
+``runs/signoff.csv`` holds the main figures of the three revisions from run 015,
 written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);
 it is not edited by hand.

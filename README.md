@@ -20,7 +20,7 @@ patch and a netlist ECO, `ID` 0x5443_4D02) and the metal revision (the stall
 flag `STATUS.RX_STALLED` from spare cells, wires and vias only, `ID`
 0x5443_4D03).
 
-![Final layout of the base revision, run 013](runs/images/013_layout_small.png)
+![Final layout of the base revision, run 015 (release 1.2)](runs/images/015_layout_small.png)
 
 ## Releases
 
@@ -33,6 +33,7 @@ them, are not needed.
 |---|---|---|---|---|---|
 | 1.0 | base, tone erasure | `4ae4077` | `3bcd61c` | 011 | both signed off |
 | 1.1 | base, tone erasure, metal | `a5416af` | `7e38b15` | 013 | all three signed off |
+| 1.2 | base, tone erasure, metal | `338ab7a` | RECORD_COMMIT | 015 | all three signed off; replaces 1.1 |
 
 A release is rebuilt from a fresh clone into an empty build folder:
 
@@ -41,87 +42,44 @@ git checkout <record commit>
 make signoff NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
 ```
 
-Release 1.1 builds this way from `7e38b15`, the commit of its record, with
-the limits and scripts of that commit; its figures are below and in
-`runs/013_release.rst`. Release 1.0 builds the same way from `3bcd61c` (its
-`make signoff` takes `SIGNOFF_JOBS=8` and runs its two sign-offs one after
-the other), and its figures are in `runs/011_release.rst`.
+Release 1.2 builds this way from its record commit; its figures are below
+and in `runs/015_release.rst`. Release 1.1 stays buildable the same way from
+`7e38b15`, the commit of its record, with the limits and scripts of that
+commit (its lock has no power goals), and its figures are in
+`runs/013_release.rst` and in the integration notes of that commit. Release
+1.0 builds the same way from `3bcd61c` (its `make signoff` takes
+`SIGNOFF_JOBS=8` and runs its two sign-offs one after the other), and its
+figures are in `runs/011_release.rst`.
 
-## Release 1.2, in preparation
+Release 1.2's layouts replace release 1.1's with the same function, ports,
+pin order, outline, power grid and revision IDs; its clock tree, placement
+and wiring differ, so the masks of the two releases are not interchangeable
+(Crediton-TCM Integration Notes, section 11.4).
 
-Release 1.2 is a power recovery of the same three revisions, with the same
-function, ports and IDs: a clock tree planned from release 1.1's power by
-group (Crediton-TCM Specification, sections 11.2 and 12.2, reviewed in the
-Crediton-TCM Design Review, section 6), power recovery after the tree, and
-the fixes of the review of release 1.1 (E1 to E4, section 5). Its limits
-add two goals: at most 17.6 mW at the workload, and at most 6.7 mW in the
-clock network. It is not released yet, and release 1.1 remains the signed-off
-release.
+## Release 1.2
 
-Its trial, run 014 (`runs/014_clock_power.rst`), was one `make signoff` from
-commit `52d0c89` in a fresh clone. It met both power goals and every timing,
-layout and electrical check on all three revisions, and failed on one net
-that the extraction split, on two SRAM clocks that routing made late, and
-on the pending rows of the goals that it met. Commit `a7d3d8e` repairs the
-first two in the ECO stage and drops the rows. The second trial, from
-`a7d3d8e`, passed every step of the project and every sign-off check but
-two on all three revisions (17.23 / 17.24 / 17.25 mW, 6.12 mW in the clock
-network): the port register window, on one register (0.560 ns against
-0.5 ns, `u_surv0.wdata_q[0]`), and the record, which the release run
-renews. Both now stand in `signoff/pending`. Release 1.2's
-own run, one unbroken `make signoff` with `--record` from its build-input
-commit, has not been made: the port registers first need a bound of their
-own and a third trial.
+Release 1.2 is a power recovery of release 1.1's three revisions, with the
+same function, ports and IDs: a clock tree planned from release 1.1's power
+by group (Crediton-TCM Specification, sections 11.2 and 12.2, reviewed in
+the Crediton-TCM Design Review, section 6), power recovery after the tree,
+a bound on the port registers in the ECO stage, and the fixes of the review
+of release 1.1 (E1 to E4, section 5). Its limits add two goals: at most
+17.6 mW at the workload, and at most 6.7 mW in the clock network.
 
-| Figure, run 014's trial | Release 1.1 (run 013) | Base | Tone erasure | Metal |
-|---|---|---|---|---|
-| Power at the workload, typical (goal at most 17.6 mW) | 19.52 mW | 17.21 mW | 17.22 mW | 17.22 mW |
-| Clock network (goal at most 6.7 mW) | 8.38 mW | 6.10 mW | 6.10 mW | 6.10 mW |
-| Clock buffers / clock wires / clock pins, gates and taps | 4.83 / 1.94 / 1.61 mW | 2.79 / 2.04 / 1.27 mW | not split | not split |
-| Registers / macros / other logic / hold cells | 4.94 / 3.88 / 2.11 / 0.08 mW | 4.92 / 3.88 / 2.10 / 0.08 mW | not split | not split |
-| `core_clk` register skew, slow, project check (target 0.40 ns) | 0.853 ns | 1.177 ns | 1.178 ns | 1.177 ns |
-| `core_clk` mean register arrival, slow, project check (target 2.2 ns) | 2.668 ns | 2.724 ns | 2.725 ns | 2.725 ns |
-| Sign-off clock latency slow / typ / fast | 2.541 / 1.582 / 1.051 ns | 2.595 / 1.595 / 1.036 ns | 2.595 / 1.596 / 1.037 ns | 2.595 / 1.596 / 1.037 ns |
-| Sign-off clock skew; port register skew (at most 0.5 ns) | 0.812; 0.253 ns (func, slow) | 1.121; 0.488 ns | 1.122; 0.489 ns | 1.121; 0.489 ns |
-| Setup func slow, hold worst | +0.210, +0.034 ns | +0.090, +0.032 ns | +0.090, +0.032 ns | +0.090, +0.032 ns |
-| Cell area | 653,696 um2 | 631,796 um2 | 633,115 um2 | 633,115 um2 |
-
-The power groups are those of `make power-groups` on the base revision's
-sign-off folder; the tone-erasure and metal revisions were not split. The
-project's clock-tree check failed on the trial's layouts (a split net and
-two late SRAM clocks); its figures above are read from its logs, which
-print them before the failure lines.
-
-## Release 1.1
-
-Release 1.1 signs off all three revisions. Run 013 (`runs/013_release.rst`)
-built them with one `make signoff` from a fresh clone into an empty build
-folder, with no stamp set by hand: the base revision to GDS, the
-tone-erasure revision on its final database, the metal revision on that
-one, the hand-off views of each, the three sign-off runs side by side and
-every project check. The three sign-off runs ended:
+Run 015 (`runs/015_release.rst`) built it with one unbroken `make signoff
+NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` in a fresh clone of
+`338ab7a` into an empty build folder, with no stamp set by hand and no step
+run again. It took 121 minutes and ended:
 
 ```
 SIGNOFF PASS crediton_tcm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 SIGNOFF PASS crediton_tcm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 SIGNOFF PASS crediton_tcm_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+33 passed, 0 failed
 ```
 
-The run did not go through unbroken, and its record says so. It started
-from commit `edfa200`; the first hand-off view session stopped on the spare
-cells' open outputs, which the view script took for drivers without
-parasitics. The run was stopped, the one-script fix pulled into the clone
-and `make signoff` started again there; the base revision's flow stages
-were taken as built, since their stamps follow the content of their
-inputs, which the fix did not touch. That run ended "29 passed, 3 failed":
-the metal revision's views, clock-tree check and SRAM hold check stopped on
-a tie cell that the metal edit leaves without a load. With those two
-scripts fixed (`447d2a8`, `a5416af`), `make metal-build
-metal-check-clock-tree metal-check-sram-hold` in the same clone passed. The
-sign-off runs, the flow and the other 29 steps were not run again.
-`signoff run --release` then passed on the three configurations in that
-clone, with the record that release 1.1 commits, every check run and the
-figures compared with the record:
+`signoff run --release` then ran on the three configurations in that
+clone, with the record that release 1.2 commits:
 
 ```
 SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
@@ -129,11 +87,15 @@ SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels,
 SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
 ```
 
-The `lock` check was not applicable in that clone; `signoff lock` passes on
-this repository.
+The `lock` check is not applicable in a clone; `signoff lock` passes on
+this repository. Two trials came first (run 014): they met both power
+goals and found a split extracted net, two late SRAM clocks and a port
+register 0.561 ns from the mean, each repaired in the ECO stage before the
+release run.
 
-The figures below are the sign-off command's, from run 013, on its own
-extraction with 5% OCV.
+The figures below are the sign-off command's, from run 015, on its own
+extraction with 5% OCV, except where a row names the project's check or
+`make power-groups`.
 
 | Target | Specification | Base revision | Tone-erasure revision | Metal revision |
 |---|---|---|---|---|
@@ -143,29 +105,52 @@ extraction with 5% OCV.
 | Coverage | 90% of lines and branches | 100% / 100% | 100% / 100% | 100% / 100% |
 | Mutants | the command's bars | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control |
 | Equivalence | final netlist equals its RTL | `equiv` and `rtl` pass, 3,851 registers | `equiv` and `rtl` pass (patched RTL), 3,857 registers | `equiv` and `rtl` pass (patched RTL), 3,858 registers |
-| Setup, func, slow / typ / fast | slack at least 0 | +0.210 / +2.260 / +3.086 ns | +0.210 / +2.261 / +3.086 ns | +0.210 / +2.128 / +3.086 ns |
-| Setup, shift, slow / typ / fast | slack at least 0 | +4.254 / +6.004 / +6.974 ns | +4.253 / +6.004 / +6.974 ns | +4.253 / +6.004 / +6.973 ns |
-| Hold, func and shift, slow / typ / fast | slack at least 0 | +0.055 / +0.052 / +0.034 ns | +0.055 / +0.052 / +0.034 ns | +0.059 / +0.052 / +0.035 ns |
+| Setup, func, slow / typ / fast | slack at least 0 | +0.092 / +2.207 / +3.055 ns | +0.092 / +2.207 / +3.055 ns | +0.092 / +2.003 / +3.035 ns |
+| Setup, shift, slow / typ / fast | slack at least 0 | +4.423 / +6.094 / +7.033 ns | +4.411 / +6.087 / +7.029 ns | +4.034 / +5.919 / +6.977 ns |
+| Hold, func and shift, slow / typ / fast | slack at least 0 | +0.081 / +0.058 / +0.033 ns | +0.081 / +0.058 / +0.033 ns | +0.081 / +0.058 / +0.034 ns |
 | Setup and hold TNS | 0 | 0 in every mode and corner | 0 | 0 |
-| Recovery and removal, worst | slack at least 0 | +2.653 and +0.047 ns | +2.654 and +0.047 ns | +2.652 and +0.047 ns |
-| Clock slew, typical corner | 150 ps | 99.7 ps | 99.9 ps | 99.9 ps |
-| Clock latency and skew, slow | reported | 2.541 and 0.812 ns | 2.542 and 0.812 ns | 2.542 and 0.811 ns |
-| Port register skew | the command's bounds | 0.410 ns | 0.410 ns | 0.408 ns |
+| Recovery and removal, worst | slack at least 0 | +1.296 and +0.061 ns | +1.291 and +0.061 ns | +1.283 and +0.061 ns |
+| Clock slew, typical corner | 150 ps | 92.5 ps | 92.5 ps | 92.5 ps |
+| Clock latency, slow / typ / fast | reported | 2.613 / 1.608 / 1.046 ns | 2.613 / 1.608 / 1.046 ns | 2.613 / 1.609 / 1.046 ns |
+| Clock skew, slow | reported | 1.237 ns | 1.238 ns | 1.237 ns |
+| `core_clk` register skew, slow / fast, project check | plan: 0.40 ns at slow | 1.299 / 0.599 ns (pending) | 1.299 / 0.599 ns (pending) | 1.299 / 0.599 ns (pending) |
+| `core_clk` mean register arrival, slow / fast, project check | plan: 2.2 ns at slow | 2.743 / 1.098 ns (pending) | 2.744 / 1.099 ns (pending) | 2.744 / 1.099 ns (pending) |
+| Port registers, func, slow / typ / fast | 0.5 ns from the mean | 0.420 / 0.338 / 0.284 ns | 0.420 / 0.339 / 0.284 ns | 0.421 / 0.339 / 0.284 ns |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over |
 | Router markers, DRC | 0 | 0; DRC 0 | 0; DRC 0 | 0; DRC 0 |
 | LVS, antennas | clean | clean, clean | clean, clean | clean, clean |
-| Static IR drop, VDD / VSS | at most 3% | 0.057% (0.682 mV) / 0.069% (0.829 mV) | 0.057% (0.682 mV) / 0.069% (0.829 mV) | 0.057% (0.683 mV) / 0.069% (0.830 mV) |
-| Power at the workload, typical | reported | 19.52 mW (clock 8.38, macros 3.90) | 19.53 mW | 19.54 mW |
-| Outline | at most 2,070,000 um2, 1.25:1 at 52% | 2,064,751 um2, 1606.56 x 1285.20 um, 52.07% at the floorplan | same (frozen) | same (frozen) |
-| Size | about 32,000 cells | 32,830 logic cells; 42,927 placed cells (672 spare), 653,696 um2 | 32,921 logic cells; 43,011 placed cells, 655,004 um2 | 43,011 placed cells, 655,004 um2 (frozen) |
-| Spare cells | within 200 um of every cell | 48 islands, 672 cells (432 gates and flops, 144 ties, 96 diodes); worst 178.7 um; 0 used | 0 used | 11 used (9 logic, 2 diodes) |
-| Cells changed against the revision before | tone erasure at most 300; metal 0 | n/a | 84 added, 0 moved, resized or removed | 0 added, removed, moved or resized; fill unchanged |
+| Static IR drop, VDD / VSS | at most 3% | 0.077% (0.928 mV) / 0.070% (0.837 mV) | 0.077% (0.928 mV) / 0.070% (0.837 mV) | 0.077% (0.928 mV) / 0.070% (0.837 mV) |
+| Power at the workload, typical | at most 17.6 mW | 17.239 mW (release 1.1: 19.52) | 17.247 mW | 17.255 mW |
+| Clock network power | at most 6.7 mW | 6.127 mW (release 1.1: 8.38) | 6.127 mW | 6.130 mW |
+| Power by group, `make power-groups`: clock buffers / clock wires / clock pins, gates and taps | reported | 2.793 / 2.064 / 1.270 mW (release 1.1: 4.828 / 1.944 / 1.605) | 2.793 / 2.064 / 1.270 mW | 2.793 / 2.067 / 1.270 mW |
+| Power by group: registers / macros / other logic / hold cells | reported | 4.918 / 3.876 / 2.099 / 0.080 mW (release 1.1: 4.938 / 3.876 / 2.106 / 0.077) | 4.916 / 3.876 / 2.109 / 0.080 mW | 4.916 / 3.876 / 2.109 / 0.080 mW |
+| Outline | at most 2,070,000 um2, 1.25:1 at 52% | 2,064,751 um2, 1606.56 x 1285.20 um | same (frozen) | same (frozen) |
+| Size | about 32,000 cells | 32,830 logic cells; 43,066 placed cells (672 spare), 632,115 um2 | 32,921 logic cells; 43,152 placed cells, 633,434 um2 | 43,152 placed cells, 633,434 um2 (frozen) |
+| Spare cells | within 200 um of every cell | 48 islands, 672 cells (432 gates and flops, 144 ties, 96 diodes); worst 178.7 um; 0 used | 0 used | 10 used (9 logic, 1 diode) |
+| Cells changed against the revision before | tone erasure at most 300; metal 0 | n/a | 84 added (and 2 antenna diodes), 0 moved, resized or removed | 0 added, removed, moved or resized; fill unchanged |
 | Layers changed against the revision before | metal: Metal1 to Metal5 and vias only | n/a | n/a | Metal1 to Metal5, Via1 to Via4; base layers and TopMetal1/2 unchanged |
+
+The power groups sum to 17.099 / 17.107 / 17.115 mW against the sign-off's
+totals (Crediton-TCM Specification, section 12.2). The register skew and
+mean arrival are the clock tree plan's targets, which the plan's tree and
+five others missed (run 014, section 3); they stand in `signoff/pending`
+as the project's own rows.
 
 RTL freeze: the RTL of commit `68f918d` is frozen (files under `rtl/`,
 unchanged since). The later revisions are patches on it (`eco/`), applied to
 copies under `build/eco/` and `build/metal/`; their layouts are scripted
 ECOs (`flow/eco_erasure.tcl`, `flow/eco_metal.tcl`).
+
+## Release 1.1
+
+Release 1.1 signed off all three revisions from run 013
+(`runs/013_release.rst`), one clone but not one unbroken `make signoff`:
+the run was started from `edfa200`, stopped on the base revision's views,
+restarted in the same clone with the fix, and ended "29 passed, 3 failed"
+on three metal-revision steps, which passed alone after two script fixes
+(`447d2a8`, `a5416af`). Its three sign-off runs passed, and `signoff run
+--release` passed on the three configurations in that clone with the
+record that release 1.1 commits.
 
 ## What is closed and what is open
 
@@ -174,44 +159,42 @@ Closed: the specification, interface, integration notes and review tables
 every revision; constraints for `func` and `shift`; the flow from synthesis
 to GDS with spare cells, the hand-off views, the tone-erasure ECO and the
 metal-only ECO with its changed-mask list; `make signoff` for the three
-revisions. The findings of the review of release 1.0 (D1 to D5,
-Crediton-TCM Design Review, section 4) each have a fix and a run.
+revisions. Release 1.2 (run 015) signs off all three revisions at every
+target of the specification and meets both power goals. The findings of the
+reviews of release 1.0 (D1 to D5), release 1.1 (E1 to E4) and the clock and
+power plan (F1 to F14) are entered in the Crediton-TCM Design Review,
+sections 4 to 6, each with its fix and its run, or as open below.
 
-Release 1.2 work: the power goals' lock, the power-group report, the clock
-and power plan with its review, the tree and power recovery of the plan, and
-the fixes of E1 to E4 are in; run 014's trial met both power goals. Open for
-release 1.2:
+Open, from the clock tree plan (Crediton-TCM Specification, section 11.2),
+none of them a target of the specification's limits:
 
-- Release 1.2 itself: a bound for the port registers (the second trial's
-  worst was 0.560 ns from the mean against the sign-off's 0.5 ns), a third
-  trial, and then one unbroken `make signoff SIGNOFF_FLAGS=--record` from
-  the release's build-input commit, followed by `signoff run --release` on
-  the three configurations. `signoff/pending` lists the port register and
-  the record, which the release run renews.
-- The clock tree plan's skew (0.40 ns) and latency (2.2 ns) targets:
-  1.177 and 2.724 ns on the first trial's layout and 1.278 and 2.743 ns on
-  the second's, worse than release 1.1's 0.853 and 2.668 ns. Five trees
-  were tried; they stand in `signoff/pending`.
-- The plan's other tree targets missed on the trial: clock pin slew at the
-  slow corner 0.169 ns against 150 ps (the sign-off's typical-corner figure
-  is 92.5 ps), and 31 clock nets whose straight line to a load crosses a
-  macro (no clock cell stands over one).
-- The ECO stage still adds clock buffers: 14 `sg13g2_buf_8` beside register
-  clock pins over 0.17 ns of slew at the slow corner, flops that the builder
-  hung straight on branch buffers.
+- The plan's skew (0.40 ns) and latency (2.2 ns) targets: 1.299 and
+  2.743 ns at the slow corner in run 015, against release 1.1's 0.853 and
+  2.668 ns. The plan's tree and five others missed them (run 014,
+  section 3); they stand in `signoff/pending` as the project's own rows.
+  Meeting them needs a tree that the builder does not make, with the gates
+  on balanced leaves of one tree.
+- Clock pin slew at the slow corner 0.169 ns against the plan's 150 ps (the
+  sign-off's typical-corner figure, the specification's limit, is 92.5 ps),
+  and 32 clock nets whose straight line to a load crosses a macro (no clock
+  cell stands over one).
+- The ECO stage still adds and moves clock cells, each listed in run 015's
+  record: 14 `sg13g2_buf_8` beside register clock pins over 0.17 ns of slew
+  at the slow corner, three SRAM tap buffers moved to earlier nets, and one
+  clone of `u_surv0`'s load gate for a port register 0.589 ns after the
+  mean. The clone's rule found no net in its first round and took a net of
+  that round's clock-pin buffers in the third. The worst port register,
+  `u_rx_feq.in_tones[7]`, is 0.080 ns inside the sign-off's window.
 - Power in sustained traffic is not computed: the goals are read on the
   whole workload run, whose macros are enabled in 5 to 12% of cycles. About
   0.3 mW of SRAM idle energy (enables held high with `A_MEN` low), estimated
   from the workload's duties, is left for an RTL change.
 
-Open for release 1.1: none of the specification's targets. Weaknesses found,
-and what is not done:
+Weaknesses found, and what is not done:
 
-- Run 013 is one clone but not one unbroken `make signoff`: two scripts
-  failed on the spare cells and the metal revision's tie cell after the
-  flow had passed them, and were fixed and rerun in the same clone
-  (section "Release 1.1" above). A second unbroken run from the record
-  commit has not been made.
+- Release 1.1's run 013 is one clone but not one unbroken `make signoff`
+  (section "Release 1.1" above). Release 1.2's run 015 is one unbroken run;
+  a second unbroken run from its record commit has not been made.
 - The metal revision's stall flag (a spare flop) and the gates of its set
   and hold logic are on no scan chain: they are tested in functional mode
   only, and the two read gates only through the acknowledge register. The
@@ -219,14 +202,12 @@ and what is not done:
 - The spare islands cover the core at 180 um by sample points, so the worst
   cell lies at 178.7 um from its nearest spare; 13 of the 48 islands sit in
   a channel or in front of a macro pin edge, where no other site reaches.
-- The clock-tree builder still does not see the macros. Clock gates are
-  cloned for sinks that a macro separates (39 on run 013's placement, 46 on
-  run 014's with groups split again at macros), and the ECO moves clock pins
-  that stay over 0.9 ns late, which it did not need to in runs 013 and 014.
-- The ECO stage's run time in run 013 was about that of run 011 (1,018 s
-  against 995 s), though it changed far fewer cells. It now skips a round
-  whose mode found nothing on the same database (853 s in run 014's trial,
-  for 157 cells).
+- The clock-tree builder does not see the macros. Clock gates are cloned
+  for sinks that a macro separates (46 on run 015's placement, with groups
+  split again at macros), and the ECO moves clock pins that stay over
+  0.9 ns late, which it did not need to in runs 013 to 015.
+- The ECO stage took 1,222 s in run 015 for 176 cells in three rounds; a
+  round is skipped only when its mode found nothing on the same database.
 - The flow's slow and fast SPEF files scale the capacitance of one
   extraction by 1.12 and 0.88, the factors that the sign-off tool's own
   SPEF headers showed; resistance is not scaled.
