@@ -33,7 +33,7 @@ them, are not needed.
 |---|---|---|---|---|---|
 | 1.0 | base, tone erasure | `4ae4077` | `3bcd61c` | 011 | both signed off |
 | 1.1 | base, tone erasure, metal | `a5416af` | `7e38b15` | 013 | all three signed off |
-| 1.2 | base, tone erasure, metal | `338ab7a` | RECORD_COMMIT | 015 | all three signed off; replaces 1.1 |
+| 1.2 | base, tone erasure, metal | `338ab7a` | `6496db7` | 015 | all three signed off; replaces 1.1 |
 
 A release is rebuilt from a fresh clone into an empty build folder:
 
@@ -42,7 +42,7 @@ git checkout <record commit>
 make signoff NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
 ```
 
-Release 1.2 builds this way from its record commit; its figures are below
+Release 1.2 builds this way from `6496db7`, its record commit; its figures are below
 and in `runs/015_release.rst`. Release 1.1 stays buildable the same way from
 `7e38b15`, the commit of its record, with the limits and scripts of that
 commit (its lock has no power goals), and its figures are in
