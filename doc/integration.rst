@@ -598,8 +598,9 @@ from the project's checks and layout reports in the same run. The clock,
 timing and port figures of the later tables were taken from the hand-off
 views that ``make signoff`` wrote in that run (``make views``, ``make
 eco-views`` and ``make metal-views``), with each corner's SPEF file
-(section 2.3) and the same derates, except the FFT port paths named below,
-which were timed from the same files in a session of their own. The
+(section 2.3) and the same derates; the worst FFT port named below was
+traced from each revision's database and slow SPEF file in a session of
+its own. The
 sign-off's figures are also listed in the README's table and
 ``runs/signoff.csv``.
 
@@ -719,6 +720,6 @@ below, setup at the slow corner and hold at the fast corner.
    scan ports            +1.980       +1.977       +1.980       +0.082       +0.082       +0.082
    ====================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The worst FFT port in the base and metal revisions is ``fft_valid`` (the
-tone-erasure revision's was not traced). In the metal revision it also
-drives the stall flag's set gate, and its setup slack falls by 0.367 ns.
+The worst FFT port in every revision is ``fft_valid``. In the metal
+revision it also drives the stall flag's set gate, and its setup slack
+falls by 0.367 ns.

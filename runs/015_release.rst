@@ -286,3 +286,21 @@ latter taken before.
   nothing in 23 s.
 - E4: the frozen table excepts ``spare_23_0`` only, and ``make
   metal-check-frozen`` passed.
+
+10 Rebuild from the record
+==========================
+
+A second unbroken ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=4``, without
+``--record``, ran in a fresh clone of ``ab31667`` (the record commit with
+its hash named in the README; the build inputs are ``338ab7a``'s) into an
+empty build folder. It took 150 minutes, its ECO rounds made the same
+changes (the gate clone again in round 3, from ``clock_sink_net16556``),
+and its sign-off runs compared their figures with the record and passed::
+
+    SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+    33 passed, 0 failed
+
+Power (17.239 / 17.247 / 17.255 mW), clock power, setup, hold and the port
+register window read the same as in the run of record.

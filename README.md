@@ -193,8 +193,10 @@ none of them a target of the specification's limits:
 Weaknesses found, and what is not done:
 
 - Release 1.1's run 013 is one clone but not one unbroken `make signoff`
-  (section "Release 1.1" above). Release 1.2's run 015 is one unbroken run;
-  a second unbroken run from its record commit has not been made.
+  (section "Release 1.1" above). Release 1.2's run 015 is one unbroken run,
+  and a second unbroken `make signoff` from `ab31667` (release 1.2's build
+  inputs) passed all 33 steps with the record compared (run 015's record,
+  section 10).
 - The metal revision's stall flag (a spare flop) and the gates of its set
   and hold logic are on no scan chain: they are tested in functional mode
   only, and the two read gates only through the acknowledge register. The
