@@ -203,7 +203,9 @@ block. Their periods and their setup and hold uncertainty are listed below.
                                                        synchronizers
    ============  ==========  ======  =======  =======  ===========================================
 
-The two clocks are asynchronous and need no phase or frequency relation.
+The two clocks are asynchronous: ``apb_clk`` runs at 20 ns, with no phase
+relation to ``core_clk``. The rules of the Crediton-TCM Interface are given
+for the two functional periods above.
 Every crossing passes a two-flop synchronizer, and the address and data of a
 control-port access are held in registers until the handshake returns to
 idle. The SDC bounds each crossing to one core period, counted without clock
@@ -266,8 +268,8 @@ behaviour is listed below.
                                                           edge after rise     synchronizers
    ==============  =====================================  ==================  ============================================
 
-Each reset must be held low for at least 10 ``apb_clk`` cycles (200 ns) with
-both clocks running. This lets the other domain's synchronizer see it and
+Each reset must be held low for at least 200 ns, and at least 10 cycles of
+each clock, with both clocks running. This lets the other domain's synchronizer see it and
 every handshake return to idle. Memory contents survive either reset, and the
 core keeps running during an APB reset.
 

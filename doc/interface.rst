@@ -501,7 +501,7 @@ below.
        reception
      - The write lands in an idle cycle, and the datapath can overwrite it or
        decode from it. The decoded bits of the symbols in flight are then
-       undefined. These memories should be written only while ``RX_EN`` is
+       undefined. These memories must be written only while ``RX_EN`` is
        0, ``RX_BUSY`` is 0 and the final framer word of the last symbol has
        been transferred.
    * - Control-port read granted while the datapath behind the memory is
@@ -598,7 +598,8 @@ measured as in section 5.1.
    * - Access in the first APB cycle after ``apb_rst_n`` rises
      - The APB logic leaves reset at the second ``apb_clk`` edge after the
        rise. The transfer is taken in its access phase and completes
-       normally (6 wait states measured for a ``CONTROL`` read).
+       normally (6 wait states measured for a ``CONTROL`` read). An ``ID``
+       or outside-the-map access then takes one wait state.
    * - Register values
      - A core reset clears ``CONTROL``, ``STATUS`` and ``SYMBOLS``. An APB
        reset leaves them, and the core keeps running.

@@ -492,15 +492,17 @@ room for it and for every pair already in the pipeline, so a stall on
 ----------
 
 ``core_clk`` (8.51 ns) runs the datapath, the memories and the core side of
-the control port. ``apb_clk`` (20 ns) runs only the APB interface and the APB
-halves of the synchronizers. The two clocks are asynchronous.
+the control port. ``apb_clk`` runs at 20 ns, with no phase relation to
+``core_clk``, and runs only the APB interface and the APB halves of the
+synchronizers. The two clocks are asynchronous. The rules of the Crediton-TCM
+Interface are given for these two periods.
 
 7.2 Resets
 ----------
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
-Each must be held low for at least 10 ``apb_clk`` cycles (200 ns) with both
-clocks running. The two may be asserted alone or together.
+Each must be held low for at least 200 ns, and at least 10 cycles of each
+clock, with both clocks running. The two may be asserted alone or together.
 
 ``core_rst_n`` is sampled by a two-flop synchronizer. The SRAM enables are
 forced low from the second ``core_clk`` edge after the synchronizer output
@@ -536,7 +538,8 @@ are stitched.
 
 The control port is an APB3 slave with a 16-bit byte address and 32-bit data.
 Address bits 1:0 are ignored. ``ID`` and addresses outside the map complete
-with no wait state, an address outside the map with ``apb_pslverr`` and no
+with no wait state (one just after an APB reset, Crediton-TCM Interface,
+section 6.4), an address outside the map with ``apb_pslverr`` and no
 effect. Every other access is passed to the core clock as a four-phase
 request and acknowledge through two-flop synchronizers, with the address and
 write data held in registers without reset until the acknowledge returns to
