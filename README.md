@@ -101,7 +101,7 @@ extraction with 5% OCV, except where a row names the project's check or
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
 | Testbench, 12 runs, RTL and both netlists | pass | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16 (erasure test), gatesim 24 of 24 | bench 16 of 16 (erasure and stall-flag tests), gatesim 24 of 24 |
-| Symbol cadence; receive latency | at most 587; at most 260 cycles | 512; 201 | 512; 201 | 512; 201 |
+| Symbol cadence; receive latency | at most 587; at most 260 cycles | 512; 201 (workload run) | 512; 201 (workload run) | 512; 201 (workload run) |
 | Coverage | 90% of lines and branches | 100% / 100% | 100% / 100% | 100% / 100% |
 | Mutants | the command's bars | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control | 96.7% of 30, 90% of 20 control |
 | Equivalence | final netlist equals its RTL | `equiv` and `rtl` pass, 3,851 registers | `equiv` and `rtl` pass (patched RTL), 3,857 registers | `equiv` and `rtl` pass (patched RTL), 3,858 registers |
