@@ -296,10 +296,10 @@ SIGNOFF_BUILD  := views eco-build eco-tb metal-build metal-tb
 SIGNOFF_RUNS   := signoff-run eco-signoff-run metal-signoff-run
 SIGNOFF_CHECKS := check-floorplan check-free-sinks check-sram-inputs check-clock-tree check-sram-hold \
                   check-tm2 check-tm2-cases check-scan check-xprop check-spare-cells \
-                  eco-count eco-check-clock-tree eco-check-sram-hold eco-check-tm2 eco-check-scan \
+                  eco-count eco-check-grid eco-check-clock-tree eco-check-sram-hold eco-check-tm2 eco-check-scan \
                   eco-check-xprop eco-check-spare-cells \
-                  metal-count metal-check-clock-tree metal-check-sram-hold metal-check-tm2 metal-check-scan \
-                  metal-check-xprop metal-check-spare-cells metal-check-frozen
+                  metal-count metal-check-grid metal-check-clock-tree metal-check-sram-hold metal-check-tm2 \
+                  metal-check-scan metal-check-xprop metal-check-spare-cells metal-check-frozen
 
 .PHONY: signoff signoff-run
 

@@ -1,5 +1,6 @@
 # ============================================================================
-# layout.mk  clock-tree, SRAM hold and spare-cell checks of the layout
+# layout.mk  clock-tree, SRAM hold, spare-cell and frozen-grid checks of the
+#            layout
 # ============================================================================
 INPUT_DB       ?= $(FLOW)/final/crediton_tcm.odb
 SPEF           ?= $(FLOW)/final/crediton_tcm.spef
@@ -7,7 +8,7 @@ LAYOUT_LOGS    ?= $(FLOW)/checks
 LAYOUT_TIMEOUT ?= 1800
 REPORT         ?= $(LAYOUT_LOGS)/spare_cells.txt
 
-.PHONY: check-clock-tree check-sram-hold check-spare-cells
+.PHONY: check-clock-tree check-sram-hold check-spare-cells check-grid-frozen
 
 # PARASITICS=placement estimates wires on a database before routing in place
 # of the SPEF. ADVANCE_LIMIT overrides the bound on the SRAM clock advance,
@@ -34,3 +35,11 @@ check-spare-cells:
 	INPUT_DB=$(INPUT_DB) MAX_DISTANCE=$(MAX_DISTANCE) USED_LIMIT=$(USED_LIMIT) REPORT=$(REPORT) \
 	    timeout $(LAYOUT_TIMEOUT) $(OPENROAD) checks/spare_cells.tcl 2>&1 | tee $(LAYOUT_LOGS)/spare_cells.log
 	grep -q '^SPARE CELLS PASS$$' $(LAYOUT_LOGS)/spare_cells.log
+
+# The supply wires and vias on every layer, the Metal5 straps over each SRAM
+# and the macros of INPUT_DB against BASE_DB, for a later revision.
+check-grid-frozen:
+	mkdir -p $(LAYOUT_LOGS)
+	INPUT_DB=$(INPUT_DB) BASE_DB=$(BASE_DB) \
+	    timeout $(LAYOUT_TIMEOUT) $(OPENROAD) checks/grid_frozen.tcl 2>&1 | tee $(LAYOUT_LOGS)/grid_frozen.log
+	grep -q '^GRID FROZEN PASS$$' $(LAYOUT_LOGS)/grid_frozen.log

@@ -160,7 +160,7 @@ ECO_NETLIST       := $(ECO_OUT)/crediton_tcm_eco.v
 ECO_SPEF          := $(ECO_OUT)/crediton_tcm_eco.spef
 
 .PHONY: eco-build eco-views eco-signoff-run eco-check-clock-tree eco-check-sram-hold eco-check-tm2 \
-        eco-check-scan eco-check-xprop eco-check-spare-cells
+        eco-check-scan eco-check-xprop eco-check-spare-cells eco-check-grid
 
 $(ECO_LAYOUT_STAMP): $(FINAL_STAMP)
 	rm -f build/eco/stamp-*
@@ -184,6 +184,10 @@ eco-check-sram-hold:
 
 eco-check-spare-cells:
 	$(MAKE) --no-print-directory check-spare-cells INPUT_DB=$(ECO_DB) USED_LIMIT=0 LAYOUT_LOGS=$(ECO_CHECKS)
+
+# Power grid and macros against the base revision
+eco-check-grid:
+	$(MAKE) --no-print-directory check-grid-frozen BASE_DB=$(BASE_DB) INPUT_DB=$(ECO_DB) LAYOUT_LOGS=$(ECO_CHECKS)
 
 eco-check-tm2:
 	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_OUT)/crediton_tcm_eco.gds TM2_WORK=$(ECO_CHECKS)/tm2

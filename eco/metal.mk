@@ -38,7 +38,7 @@ METAL_TIMEOUT   ?= 7200
 
 .PHONY: metal-count metal-synth metal-layout metal-build metal-views metal-signoff metal-signoff-run metal-masks \
         metal-check-clock-tree metal-check-sram-hold metal-check-tm2 metal-check-scan metal-check-xprop \
-        metal-check-spare-cells metal-check-frozen
+        metal-check-spare-cells metal-check-frozen metal-check-grid
 
 metal-synth: metal-rtl
 	$(call synth_revision,$(METAL_SYNTH_DIR),$(METAL_RTL_DIR)/design.json)
@@ -94,6 +94,10 @@ metal-check-spare-cells:
 # joins to the clock tree (checks/frozen_except.py).
 metal-check-frozen:
 	python3 checks/frozen_except.py signoff/crediton_tcm_metal.toml $(METAL_OUT)/reports/eco_cells.txt
+
+# Power grid and macros against the tone-erasure revision
+metal-check-grid:
+	$(MAKE) --no-print-directory check-grid-frozen BASE_DB=$(ECO_DB) INPUT_DB=$(METAL_DB) LAYOUT_LOGS=$(METAL_CHECKS)
 
 metal-check-tm2:
 	$(MAKE) --no-print-directory check-tm2 GDS=$(METAL_GDS) TM2_WORK=$(METAL_CHECKS)/tm2

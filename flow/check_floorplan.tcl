@@ -3,6 +3,17 @@
 # ============================================================================
 # Any error, including one that stops a check from running, ends the session
 # with a non-zero exit. RATIO and UTILIZATION override the targets.
+#
+# The outline targets are the specification's own figures (Specification,
+# section 10.1: a 1.25:1 die whose core holds the cells and macros at 52%
+# at the floorplan), typed here and not read from the flow's settings, so a
+# wrong setting fails the check. Rounding the core to whole rows (half a row
+# is 1.89 um) and sites moves the utilization by under 0.2 point and the
+# ratio by under 0.02% at this size; the tolerances allow 0.25 point and 0.5%.
+set spec_ratio                 1.25
+set spec_ratio_tolerance       0.005
+set spec_utilization           0.52
+set spec_utilization_tolerance 0.0025
 set input_db $::env(INPUT_DB)
 source flow/load.tcl
 source flow/pin_order.tcl
@@ -29,12 +40,12 @@ set row_pitch [ord::microns_to_dbu $row_height]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set ratio_target [expr {[info exists ::env(RATIO)] && $::env(RATIO) ne "" ? $::env(RATIO) : $die_aspect_ratio}]
+set ratio_target [expr {[info exists ::env(RATIO)] && $::env(RATIO) ne "" ? $::env(RATIO) : $spec_ratio}]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 set problems {}
-if {abs($ratio / $ratio_target - 1.0) > $aspect_tolerance} {
+if {abs($ratio / $ratio_target - 1.0) > $spec_ratio_tolerance} {
     lappend problems [format "die %.2f x %.2f um is %.4f:1, not %.4f:1 within %.1f%%" \
-        [microns [$die dx]] [microns [$die dy]] $ratio $ratio_target [expr {100 * $aspect_tolerance}]]
+        [microns [$die dx]] [microns [$die dy]] $ratio $ratio_target [expr {100 * $spec_ratio_tolerance}]]
 }
 verdict outline $problems
 
@@ -43,7 +54,7 @@ verdict outline $problems
 # ----------------------------------------------------------------------------
 # The floorplan sized the core from the synthesized cell area and the macros,
 # so both come from its report and the core from this database.
-set utilization_target [expr {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne "" ? $::env(UTILIZATION) : $target_utilization}]
+set utilization_target [expr {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne "" ? $::env(UTILIZATION) : $spec_utilization}]
 set outline [open $::env(FLOORPLAN_DIR)/reports/outline.txt]
 set text [read $outline]
 close $outline
@@ -54,9 +65,9 @@ if {![regexp {cell area, um2\s+([0-9.]+)} $text -> cell_area] ||
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set problems {}
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    lappend problems [format "%.2f%% of the core, not %.2f%% within %.1f points" \
-        [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+if {abs($utilization - $utilization_target) > $spec_utilization_tolerance} {
+    lappend problems [format "%.2f%% of the core, not %.2f%% within %.2f points" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $spec_utilization_tolerance}]]
 }
 verdict utilization $problems
 

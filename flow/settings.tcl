@@ -65,10 +65,10 @@ set dont_use_cells {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline that flow/floorplan.tcl builds. flow/check_floorplan.tcl holds
+# the layout to the specification's own figures, not to these.
 set target_utilization    0.52
-set utilization_tolerance 0.01
 set die_aspect_ratio      1.25
-set aspect_tolerance      0.005
 
 # Whole sites in x and whole rows in y, so that rows, sites and tracks
 # share one origin

@@ -22,6 +22,11 @@ gds   = "$eco_out/crediton_tcm_eco.gds"
 [frozen]
 start  = "$base_db"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
+# The grid above Metal5 is frozen layer by layer. Signal wires share Metal5
+# below it, so the Metal5 straps over the SRAMs and the rest of the grid and
+# the macros are compared by make eco-check-grid (checks/grid_frozen.tcl),
+# and a changed macro fails make eco-count.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["u_rx_bmu.map_erase*", "u_rx_bmu.error_erase*", "u_rx_bmu.distance_erase*"]
 reason = "the six erasure flag registers are new sinks on free leaves of the map, error and distance clock gates of the BMU; no clock-tree cell is added or moved"
 

@@ -22,6 +22,12 @@ gds   = "$metal_out/crediton_tcm_metal.gds"
 [frozen]
 start  = "$eco_db"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+# The grid above Metal5 is frozen layer by layer. Signal wires share Metal5
+# below it, so the Metal5 straps over the SRAMs and the rest of the grid are
+# compared by make metal-check-grid (checks/grid_frozen.tcl) with the macros.
+# base_layers holds the macros with every other cell, and so does make
+# metal-count.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_23_0"]
 reason = "the stall flag is the spare flop spare_23_0, the one flop that the edit uses, joined to a free net of the core clock tree; no clock-tree cell is added, moved or resized. make metal-check-frozen compares this list with the edit's cell report"
 

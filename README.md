@@ -239,11 +239,11 @@ the model.
 | `make ci-flow` | flow through placement, then the floorplan, flow and SRAM-input checks and `signoff run --early` |
 | `make check-clock-tree`, `check-sram-hold`, `check-tm2`, `check-scan`, `check-xprop`, `check-views-sdc` | the project's own checks of the final layout, netlist and views (`checks/README.rst`) |
 | `make eco-rtl`, `eco-tb`, `eco-synth` | the tone-erasure revision's RTL and testbench, patched into `build/eco/`, and its synthesis |
-| `make eco-layout`, `eco-count`, `eco-signoff` | the tone-erasure ECO on the base revision's final database (`BASE_DB`), its cell count against the base, and its sign-off (`signoff/crediton_tcm_eco.toml`) |
+| `make eco-layout`, `eco-count`, `eco-signoff` | the tone-erasure ECO on the base revision's final database (`BASE_DB`), its cell count against the base (at most 300, no macro changed), and its sign-off (`signoff/crediton_tcm_eco.toml`) |
 | `make eco-build`, `eco-views` | the revision's synthesis, layout (rerun when its scripts or the base's final stage change) and hand-off views in `build/eco/views/` |
-| `make eco-check-clock-tree`, `eco-check-sram-hold`, `eco-check-tm2`, `eco-check-scan`, `eco-check-xprop`, `eco-check-spare-cells` | the project's own checks of the revision's layout and netlist |
+| `make eco-check-grid`, `eco-check-clock-tree`, `eco-check-sram-hold`, `eco-check-tm2`, `eco-check-scan`, `eco-check-xprop`, `eco-check-spare-cells` | the project's own checks of the revision's layout and netlist; `eco-check-grid` holds the supply wires and vias of every layer, the Metal5 straps over the SRAMs and the macros to the base revision's |
 | `make metal-rtl`, `metal-tb`, `metal-synth`, `metal-layout`, `metal-build`, `metal-signoff` | the metal revision's RTL and testbench (`build/metal/`), synthesis, metal-only layout on the tone-erasure revision's final database (`ECO_DB`), views and sign-off (`signoff/crediton_tcm_metal.toml`) |
-| `make metal-count`, `metal-masks`, `metal-check-*` | cells and fill changed against the tone-erasure revision (none may), the changed-mask list, and the project's checks of the metal revision, among them `metal-check-frozen`, which holds the frozen table's exceptions to the flops that the edit uses |
+| `make metal-count`, `metal-masks`, `metal-check-*` | cells, macros and fill changed against the tone-erasure revision (none may), the changed-mask list, and the project's checks of the metal revision, among them `metal-check-grid` (the grid and macros against the tone-erasure revision's) and `metal-check-frozen`, which holds the frozen table's exceptions to the flops that the edit uses |
 | `make check-spare-cells`, `changed-masks` | the spare islands and each cell's distance to them; the layers that differ between two GDS files (`checks/README.rst`) |
 | `make power-groups POWER_RUN=build/signoff/<name>` | power by group and the clock tree's figures from a sign-off run's final layout, parasitics and workload activity (`flow/power_groups.tcl`) |
 | `make clock-picture` | the clock nets over the final layout, as a picture |
