@@ -575,7 +575,14 @@ What stays the same and what differs in the three revisions is listed below.
 11.4 Releases
 -------------
 
-Release 1.2 replaces release 1.1 for all three revisions. Its layouts have
+Release 1.3 replaces release 1.2 for all three revisions. It is built from
+the same layout scripts, and its sign-off adds checks that the outline is
+the specification's and that the macros and the power grid of the later
+revisions are those of the revision before. Every recorded figure of its
+run of record (run 016) equals release 1.2's (run 015), and the figures of
+section 12 hold for both.
+
+Release 1.2 replaced release 1.1 for all three revisions. Its layouts have
 the same function, ports, pin order, outline, power grid, constraints and
 revision IDs, and the same hand-off files. Its clock tree, placement, cell
 sizes and wiring differ, so every mask of a release 1.2 revision differs
@@ -592,7 +599,8 @@ revision, typical corner) against release 1.1's 19.52 mW.
 =====================
 
 The figures in this section come from run 015, the run of record of
-release 1.2. In the first table the slack, power, IR drop and equivalence
+release 1.2; run 016, the run of record of release 1.3, read the same
+sign-off figures. In the first table the slack, power, IR drop and equivalence
 are those of the sign-off runs of ``make signoff``, which extract each
 corner themselves and time with the SDC's 5% derates. The cell counts, scan
 chains, spare cells, rerouted nets and changed layers of that table come

@@ -37,6 +37,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    013   a5416af  three revisions, PASS    +0.210    0         +0.034  0 (GR)    0    653,696
    014   52d0c89  trial of 1.2, FAIL       +0.090    0         +0.032  0 (GR)    0    631,796
    015   338ab7a  three revisions, PASS    +0.092    0         +0.033  0 (GR)    0    632,115
+   016   257fbb3  restored checks, PASS    +0.092    0         +0.033  0 (GR)    0    632,115
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -85,6 +86,11 @@ revisions, followed by ``signoff run --release`` on each; its timing and
 area are the sign-off command's for the base revision (17.24 mW, 6.13 mW
 in the clock).
 
+Run 016 (record ``016_release.rst``) is release 1.3: release 1.2's layout
+scripts under the restored outline, grid and macro checks, built by one
+unbroken ``make signoff`` in a fresh clone of ``257fbb3`` whose sign-off
+runs compared every recorded figure with run 015's and found them equal.
+
 ``runs/signoff.csv`` holds the main figures of the three revisions from run 015,
 written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);
-it is not edited by hand.
+it is not edited by hand. Run 016 read the same figures.

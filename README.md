@@ -20,7 +20,7 @@ patch and a netlist ECO, `ID` 0x5443_4D02) and the metal revision (the stall
 flag `STATUS.RX_STALLED` from spare cells, wires and vias only, `ID`
 0x5443_4D03).
 
-![Final layout of the base revision, run 015 (release 1.2)](runs/images/015_layout_small.png)
+![Final layout of the base revision, run 016 (release 1.3)](runs/images/016_layout_small.png)
 
 ## Releases
 
@@ -34,6 +34,7 @@ them, are not needed.
 | 1.0 | base, tone erasure | `4ae4077` | `3bcd61c` | 011 | both signed off |
 | 1.1 | base, tone erasure, metal | `a5416af` | `7e38b15` | 013 | all three signed off |
 | 1.2 | base, tone erasure, metal | `338ab7a` | `6496db7` | 015 | all three signed off; replaces 1.1 |
+| 1.3 | base, tone erasure, metal | `257fbb3` | @RECORD@ | 016 | all three signed off under the restored checks; replaces 1.2 |
 
 A release is rebuilt from a fresh clone into an empty build folder:
 
@@ -42,19 +43,65 @@ git checkout <record commit>
 make signoff NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
 ```
 
-Release 1.2 builds this way from `6496db7`, its record commit; its figures are below
-and in `runs/015_release.rst`. Release 1.1 stays buildable the same way from
-`7e38b15`, the commit of its record, with the limits and scripts of that
-commit (its lock has no power goals), and its figures are in
-`runs/013_release.rst` and in the integration notes of that commit. Release
-1.0 builds the same way from `3bcd61c` (its `make signoff` takes
+Release 1.3 builds this way from @RECORD@, its record commit, without
+`SIGNOFF_FLAGS=--record`, since it keeps release 1.2's record; its figures
+are below and in `runs/016_release.rst`. Release 1.2 builds the same way
+from `6496db7`, and its figures are in `runs/015_release.rst`. Release 1.1
+stays buildable the same way from `7e38b15`, the commit of its record,
+with the limits and scripts of that commit (its lock has no power goals),
+and its figures are in `runs/013_release.rst` and in the integration notes
+of that commit. Release 1.0 builds the same way from `3bcd61c` (its `make signoff` takes
 `SIGNOFF_JOBS=8` and runs its two sign-offs one after the other), and its
 figures are in `runs/011_release.rst`.
 
-Release 1.2's layouts replace release 1.1's with the same function, ports,
+Release 1.3 is release 1.2's layout scripts with three sign-off checks
+restored so that each can fail (`runs/016_release.rst`, section 2): the
+floorplan check holds the outline to the specification's 1.25:1 and 52%,
+not to the flow's settings; the tone-erasure and metal revisions' sign-offs
+hold TopMetal1 and TopMetal2 frozen and a project check compares the whole
+power grid, the Metal5 straps over each SRAM and the macros with the start
+database; and a changed macro fails the ECO count. Each restored check was
+seen to fail on a wrong input in a scratch copy (`runs/016_release.rst`,
+section 3). Its figures equal release 1.2's, and its layouts come from the
+same scripts.
+
+Release 1.2's layouts replaced release 1.1's with the same function, ports,
 pin order, outline, power grid and revision IDs; its clock tree, placement
 and wiring differ, so the masks of the two releases are not interchangeable
 (Crediton-TCM Integration Notes, section 11.4).
+
+## Release 1.3
+
+Run 016 (`runs/016_release.rst`) built it with one unbroken `make signoff
+NUM_THREADS=8 SIGNOFF_JOBS=4` in a fresh clone of `257fbb3` into an empty
+build folder, with no stamp set by hand and no step run again, each
+sign-off run comparing its figures with release 1.2's record. It took 169
+minutes and ended:
+
+```
+SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+35 passed, 0 failed
+```
+
+`signoff run --release` then ran on the three configurations in that
+clone, with the record that release 1.2 commits, and passed (26 minutes):
+
+```
+SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+```
+
+The `lock` check is not applicable in a clone; `signoff lock` passes on
+this repository.
+
+All 47 figures of the record (`runs/signoff.csv`) read the same in run 016
+as in run 015, to the record's six digits; the ECO rounds made the same
+changes, the final layout picture is pixel for pixel run 015's, and the
+metal revision's changed-mask list is the same file. No GDS of run 015 was
+kept, so the masks were not compared byte by byte.
 
 ## Release 1.2
 
@@ -64,42 +111,24 @@ by group (Crediton-TCM Specification, sections 11.2 and 12.2, reviewed in
 the Crediton-TCM Design Review, section 6), power recovery after the tree,
 a bound on the port registers in the ECO stage, and the fixes of the review
 of release 1.1 (E1 to E4, section 5). Its limits add two goals: at most
-17.6 mW at the workload, and at most 6.7 mW in the clock network.
+17.6 mW at the workload, and at most 6.7 mW in the clock network. Run 015
+(`runs/015_release.rst`) built it with one unbroken `make signoff
+NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` from `338ab7a` in 121
+minutes ("33 passed, 0 failed"); `signoff run --release` then passed on the
+three configurations (29, 30 and 30 passed). Two trials came first (run
+014). A second unbroken `make signoff` from `ab31667` passed with the
+record compared (run 015's record, section 10).
 
-Run 015 (`runs/015_release.rst`) built it with one unbroken `make signoff
-NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` in a fresh clone of
-`338ab7a` into an empty build folder, with no stamp set by hand and no step
-run again. It took 121 minutes and ended:
+## Targets and results
 
-```
-SIGNOFF PASS crediton_tcm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-SIGNOFF PASS crediton_tcm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-SIGNOFF PASS crediton_tcm_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-33 passed, 0 failed
-```
-
-`signoff run --release` then ran on the three configurations in that
-clone, with the record that release 1.2 commits:
-
-```
-SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
-SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
-```
-
-The `lock` check is not applicable in a clone; `signoff lock` passes on
-this repository. Two trials came first (run 014): they met both power
-goals and found a split extracted net, two late SRAM clocks and a port
-register 0.561 ns from the mean, each repaired in the ECO stage before the
-release run.
-
-The figures below are the sign-off command's, from run 015, on its own
-extraction with 5% OCV, except where a row names the project's check or
-`make power-groups`.
+The figures below are the sign-off command's, from run 016 (release 1.3)
+and equal to run 015's, on its own extraction with 5% OCV, except where a
+row names the project's check or `make power-groups`; the power by group
+was read on run 015's layouts.
 
 | Target | Specification | Base revision | Tone-erasure revision | Metal revision |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | Testbench, 12 runs, RTL and both netlists | pass | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16 (erasure test), gatesim 24 of 24 | bench 16 of 16 (erasure and stall-flag tests), gatesim 24 of 24 |
 | Symbol cadence; receive latency | at most 587; at most 260 cycles | 512; 201 (workload run) | 512; 201 (workload run) | 512; 201 (workload run) |
 | Coverage | 90% of lines and branches | 100% / 100% | 100% / 100% | 100% / 100% |
@@ -129,6 +158,7 @@ extraction with 5% OCV, except where a row names the project's check or
 | Spare cells | within 200 um of every cell | 48 islands, 672 cells (432 gates and flops, 144 ties, 96 diodes); worst 178.7 um; 0 used | 0 used | 10 used (9 logic, 1 diode) |
 | Cells changed against the revision before | tone erasure at most 300; metal 0 | n/a | 84 added (and 2 antenna diodes), 0 moved, resized or removed | 0 added, removed, moved or resized; fill unchanged |
 | Layers changed against the revision before | metal: Metal1 to Metal5 and vias only | n/a | n/a | Metal1 to Metal5, Via1 to Via4; base layers and TopMetal1/2 unchanged |
+| Macros and power grid against the revision before | frozen | n/a | unchanged: 8 macros, 39,795 supply wires and vias, Metal5 straps over each SRAM (`eco-check-grid`); TopVia1 to TopMetal2 (sign-off `frozen`) | unchanged (`metal-check-grid`, sign-off `frozen`) |
 
 The power groups sum to 17.099 / 17.107 / 17.115 mW against the sign-off's
 totals (Crediton-TCM Specification, section 12.2). The register skew and
@@ -159,8 +189,10 @@ Closed: the specification, interface, integration notes and review tables
 every revision; constraints for `func` and `shift`; the flow from synthesis
 to GDS with spare cells, the hand-off views, the tone-erasure ECO and the
 metal-only ECO with its changed-mask list; `make signoff` for the three
-revisions. Release 1.2 (run 015) signs off all three revisions at every
-target of the specification and meets both power goals. The findings of the
+revisions. Release 1.3 (run 016) signs off all three revisions at every
+target of the specification and meets both power goals, with release 1.2's
+figures (run 015), under checks that hold the outline to the specification
+and the later revisions' macros and power grid to the revision before. The findings of the
 reviews of release 1.0 (D1 to D5), release 1.1 (E1 to E4) and the clock and
 power plan (F1 to F14) are entered in the Crediton-TCM Design Review,
 sections 4 to 6, each with its fix and its run, or as open below.
@@ -169,8 +201,8 @@ Open, from the clock tree plan (Crediton-TCM Specification, section 11.2),
 none of them a target of the specification's limits:
 
 - The plan's skew (0.40 ns) and latency (2.2 ns) targets: 1.299 and
-  2.743 ns at the slow corner in run 015, against release 1.1's 0.853 and
-  2.668 ns. The plan's tree and five others missed them (run 014,
+  2.743 ns at the slow corner in runs 015 and 016, against release 1.1's
+  0.853 and 2.668 ns. The plan's tree and five others missed them (run 014,
   section 3); they stand in `signoff/pending` as the project's own rows.
   Meeting them needs a tree that the builder does not make, with the gates
   on balanced leaves of one tree.
@@ -196,7 +228,15 @@ Weaknesses found, and what is not done:
   (section "Release 1.1" above). Release 1.2's run 015 is one unbroken run,
   and a second unbroken `make signoff` from `ab31667` (release 1.2's build
   inputs) passed all 33 steps with the record compared (run 015's record,
-  section 10).
+  section 10). Release 1.3's run 016 is one unbroken run of 35 steps with
+  the record compared.
+- The sign-off's frozen check holds TopVia1 to TopMetal2 layer by layer,
+  but not Metal5, which signal wires share, nor the macros' places in the
+  tone-erasure revision, whose frozen table has no `placement` key since
+  the specification lets the ECO move cells. The Metal5 straps, the rest of
+  the grid and the macros rest on the project's `eco-check-grid`,
+  `metal-check-grid` and ECO counts (`checks/README.rst`, section 13),
+  which compare the supply nets' special wiring and the macros only.
 - The metal revision's stall flag (a spare flop) and the gates of its set
   and hold logic are on no scan chain: they are tested in functional mode
   only, and the two read gates only through the acknowledge register. The
