@@ -34,7 +34,7 @@ them, are not needed.
 | 1.0 | base, tone erasure | `4ae4077` | `3bcd61c` | 011 | both signed off |
 | 1.1 | base, tone erasure, metal | `a5416af` | `7e38b15` | 013 | all three signed off |
 | 1.2 | base, tone erasure, metal | `338ab7a` | `6496db7` | 015 | all three signed off; replaces 1.1 |
-| 1.3 | base, tone erasure, metal | `257fbb3` | @RECORD@ | 016 | all three signed off under the restored checks; replaces 1.2 |
+| 1.3 | base, tone erasure, metal | `257fbb3` | `23bf7ae` | 016 | all three signed off under the restored checks; replaces 1.2 |
 
 A release is rebuilt from a fresh clone into an empty build folder:
 
@@ -43,7 +43,7 @@ git checkout <record commit>
 make signoff NUM_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
 ```
 
-Release 1.3 builds this way from @RECORD@, its record commit, without
+Release 1.3 builds this way from `23bf7ae`, its record commit, without
 `SIGNOFF_FLAGS=--record`, since it keeps release 1.2's record; its figures
 are below and in `runs/016_release.rst`. Release 1.2 builds the same way
 from `6496db7`, and its figures are in `runs/015_release.rst`. Release 1.1
