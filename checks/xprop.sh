@@ -81,7 +81,7 @@ run() {
   local status=$?
   local verdict
   verdict=$(grep -v 'finish called' "$work/$name.log" | tail -1)
-  grep -e ' is unknown$' -e 'not completed in' "$work/$name.log" | sed "s/^/$name: /"
+  grep -e ' is unknown$' -e ' in reset, expected 0$' -e 'not completed in' "$work/$name.log" | sed "s/^/$name: /"
   if [ $status -eq 124 ]; then
     verdict="time-out after $limit s"
   elif [ $status -ne 0 ] && [ "$verdict" = "XPROP PASS" ]; then

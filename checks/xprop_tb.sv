@@ -1,5 +1,5 @@
 // ============================================================================
-// xprop_tb.sv  Known control outputs after a minimum-length reset
+// xprop_tb.sv  Stream outputs in reset, known control outputs after it
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -142,6 +142,56 @@ module xprop_tb;
   end
 
   // ==========================================================================
+  // Stream outputs in reset
+  // ==========================================================================
+  // From the fifth core_clk edge after core_rst_n falls until the release,
+  // the readies and valids are low and the data and last outputs are zero
+  // (Crediton-TCM Interface, section 3.6). core_rst_n is low from time zero,
+  // so the edges are counted from there. An unknown bit is a miss too.
+
+  int reset_edges;
+  int reset_samples;
+  int reset_misses;
+
+  initial begin
+    reset_edges   = 0;
+    reset_samples = 0;
+    reset_misses  = 0;
+  end
+
+  task automatic expect_zero(input string name, input logic [63:0] value, input int width);
+    logic [63:0] mask;
+    mask = (64'd1 << width) - 64'd1;
+    if ((value & mask) !== 64'd0) begin
+      reset_misses++;
+      if (shown < SHOWN) begin
+        $display("%0.3f ns (core in reset): %s is %0h in reset, expected 0", $realtime, name, value & mask);
+        shown++;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_edges++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0 && reset_edges >= 5) begin
+      reset_samples++;
+      expect_zero("fft_ready", 64'(fft_ready), 1);
+      expect_zero("frm_tx_ready", 64'(frm_tx_ready), 1);
+      expect_zero("ifft_valid", 64'(ifft_valid), 1);
+      expect_zero("ifft_last", 64'(ifft_last), 1);
+      expect_zero("ifft_data", 64'(ifft_data), 48);
+      expect_zero("frm_rx_valid", 64'(frm_rx_valid), 1);
+      expect_zero("frm_rx_last", 64'(frm_rx_last), 1);
+      expect_zero("frm_rx_data", 64'(frm_rx_data), 32);
+    end
+  end
+
+  // ==========================================================================
   // Control-port accesses
   // ==========================================================================
 
@@ -215,8 +265,11 @@ module xprop_tb;
       $display("%-13s %6d unknown samples", names[index], unknown[index]);
       total += unknown[index];
     end
-    if (total > 0 || failures > 0) begin
-      $display("XPROP FAIL: %0d unknown samples, %0d accesses not completed", total, failures);
+    $display("%-13s %6d samples in reset, %0d outputs off their reset value", "in reset", reset_samples,
+             reset_misses);
+    if (total > 0 || failures > 0 || reset_misses > 0 || reset_samples == 0) begin
+      $display("XPROP FAIL: %0d unknown samples, %0d outputs off their reset value in %0d samples in reset, %0d accesses not completed",
+               total, reset_misses, reset_samples, failures);
     end else begin
       $display("XPROP PASS");
     end
