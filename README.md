@@ -192,7 +192,10 @@ metal-only ECO with its changed-mask list; `make signoff` for the three
 revisions. Release 1.3 (run 016) signs off all three revisions at every
 target of the specification and meets both power goals, with release 1.2's
 figures (run 015), under checks that hold the outline to the specification
-and the later revisions' macros and power grid to the revision before. The findings of the
+and the later revisions' macros and power grid to the revision before. Since then, at `7ca91bc`, the project's reset check also holds the
+stream outputs to their reset values while the core is in reset; `make ci`
+passed there (RTL and placed netlist), and the check has not yet run on
+the three revisions' final netlists in a `make signoff`. The findings of the
 reviews of release 1.0 (D1 to D5), release 1.1 (E1 to E4) and the clock and
 power plan (F1 to F14) are entered in the Crediton-TCM Design Review,
 sections 4 to 6, each with its fix and its run, or as open below.
@@ -255,6 +258,16 @@ Weaknesses found, and what is not done:
   SPEF headers showed; resistance is not scaled.
 - A second mutant draw (`--seed 2`) caught 23 of 30, the survivors in base
   logic (run 009); the sign-off's own draw passes its bars.
+- The top-level testbench, which is fixed, checks the readies and valids
+  while the core is in reset but not the data and `last` outputs, so a
+  wrong reset value of `ifft_data` (all ones in `rtl/tx_gain.sv`) passed
+  every CI test at `a5e7dae`. Since `7ca91bc` the project's reset check
+  (`make check-xprop`, `checks/README.rst`, section 4) holds all eight
+  stream outputs to their reset values in reset and fails on that fault,
+  on `ifft_last` reset to 1 and on `frm_rx_data` reset to 1. It applies
+  only the power-up reset of both resets at the minimum length; data and
+  `last` outputs in a reset of the core alone, in traffic or in test mode
+  are checked by no test.
 - The tone-erasure and metal edits read the structure of the base netlist
   round the registers that they change, and stop with an error on a
   structure that they do not know.
