@@ -38,6 +38,7 @@ at the slow corner in func mode with 5% OCV and the uncertainties in.
    014   52d0c89  trial of 1.2, FAIL       +0.090    0         +0.032  0 (GR)    0    631,796
    015   338ab7a  three revisions, PASS    +0.092    0         +0.033  0 (GR)    0    632,115
    016   257fbb3  restored checks, PASS    +0.092    0         +0.033  0 (GR)    0    632,115
+   017   7ca91bc  reset check, PASS        +0.092    0         +0.033  0 (GR)    0    632,115
    ====  =======  =======================  ========  ========  ======  ========  ===  =============
 
 The area column gives the standard-cell area; the macros add 582,349 um2 and
@@ -91,6 +92,12 @@ scripts under the restored outline, grid and macro checks, built by one
 unbroken ``make signoff`` in a fresh clone of ``257fbb3`` whose sign-off
 runs compared every recorded figure with run 015's and found them equal.
 
+Run 017 (record ``017_reset_check.rst``) rebuilt release 1.3's layouts in a
+fresh clone, first to the metal layout at ``a5e7dae`` and then with
+``make signoff`` at ``7ca91bc``, whose reset check holds the stream outputs
+to their reset values; all 35 steps passed and every recorded figure
+equalled run 015's.
+
 ``runs/signoff.csv`` holds the main figures of the three revisions from run 015,
 written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``);
-it is not edited by hand. Run 016 read the same figures.
+it is not edited by hand. Runs 016 and 017 read the same figures.

@@ -193,9 +193,13 @@ revisions. Release 1.3 (run 016) signs off all three revisions at every
 target of the specification and meets both power goals, with release 1.2's
 figures (run 015), under checks that hold the outline to the specification
 and the later revisions' macros and power grid to the revision before. Since then, at `7ca91bc`, the project's reset check also holds the
-stream outputs to their reset values while the core is in reset; `make ci`
-passed there (RTL and placed netlist), and the check has not yet run on
-the three revisions' final netlists in a `make signoff`. The findings of the
+stream outputs to their reset values while the core is in reset. `make ci`
+passed there, and run 017 (`runs/017_reset_check.rst`) rebuilt release
+1.3's layouts in a fresh clone (to the metal layout at `a5e7dae`, then
+`make signoff` at `7ca91bc`, in two calls): "35 passed, 0 failed", SIGNOFF
+PASS 29 / 30 / 30, every recorded figure equal to run 015's, and the reset
+check passing on the RTL and final netlist of all three revisions.
+`signoff run --release` was not run on run 017's layouts. The findings of the
 reviews of release 1.0 (D1 to D5), release 1.1 (E1 to E4) and the clock and
 power plan (F1 to F14) are entered in the Crediton-TCM Design Review,
 sections 4 to 6, each with its fix and its run, or as open below.
