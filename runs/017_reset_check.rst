@@ -112,15 +112,29 @@ the slow corner (plan 0.40 and 2.2 ns, pending).
 The three sign-off runs ran side by side at 4 jobs each; their DRC took
 3,102, 3,103 and 2,791 s.
 
-5 Not run
-=========
+5 Not compared
+==============
 
-``signoff run --release`` was not run on these layouts, for lack of time
-in the session; release 1.3's passed on layouts with the same figures and
-picture in run 016. No GDS of run 016 was kept, so this run's masks were
-not compared with run 016's byte for byte.
+No GDS of run 016 was kept, so this run's masks were not compared with
+run 016's byte for byte.
 
-6 Continuous integration
+6 Release runs
+==============
+
+``signoff run --release`` was then run on the three configurations in the
+same clone at ``7ca91bc``, side by side at 4 jobs each, with the record
+that release 1.2 commits, after the sign-off folders' ``report.json`` files
+of ``make signoff`` had been copied aside for the comparison of section 3.
+It passed on all three in 37 minutes (2,190 s)::
+
+    SIGNOFF PASS crediton_tcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS crediton_tcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS crediton_tcm_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ``lock`` check is not applicable in a clone; ``signoff lock`` passes on
+the repository.
+
+7 Continuous integration
 ========================
 
 ``make ci`` (the README's test command) ran in a fresh clone of

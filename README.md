@@ -199,7 +199,7 @@ passed there, and run 017 (`runs/017_reset_check.rst`) rebuilt release
 `make signoff` at `7ca91bc`, in two calls): "35 passed, 0 failed", SIGNOFF
 PASS 29 / 30 / 30, every recorded figure equal to run 015's, and the reset
 check passing on the RTL and final netlist of all three revisions.
-`signoff run --release` was not run on run 017's layouts. The findings of the
+`signoff run --release` then passed on all three in that clone. The findings of the
 reviews of release 1.0 (D1 to D5), release 1.1 (E1 to E4) and the clock and
 power plan (F1 to F14) are entered in the Crediton-TCM Design Review,
 sections 4 to 6, each with its fix and its run, or as open below.
